@@ -1,0 +1,43 @@
+{
+  "top": "fecamp_hle",
+  "files": [
+    "rtl/hle_clock_mux.sv",
+    "rtl/hle_clock_gate.sv",
+    "rtl/hle_reset_sync.sv",
+    "rtl/hle_sram_256x256.sv",
+    "rtl/hle_sram_256x32.sv",
+    "rtl/hle_sram_64x256.sv",
+    "rtl/hle_regfile_64x64.sv",
+    "rtl/hle_bist.sv",
+    "rtl/hle_input.sv",
+    "rtl/hle_histogram_lane.sv",
+    "rtl/hle_table_builder.sv",
+    "rtl/hle_literal_fetch.sv",
+    "rtl/hle_encode_lane.sv",
+    "rtl/hle_stream_port.sv",
+    "rtl/hle_formatter.sv",
+    "rtl/hle_section_control.sv",
+    "rtl/fecamp_hle.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tb_fecamp_hle",
+    "files": ["tb/tb_fecamp_hle.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hle_model.py",
+  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_section_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Zstandard Compression Format", "Memory Bandwidth Reduction in Video Coding Systems Through Context Adaptive Lossless Reference Frame Compression"]}
+}

@@ -1,0 +1,35 @@
+include = "signoff/fecamp_hle.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/fecamp_hle/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/fecamp_hle/base/6_final.odb"
+gds = "build/flow/results/asap7/fecamp_hle/base/6_final.gds"
+
+# Simulation models written here: the kit ships only a stub of the workspace macro and a
+# regfile model with other ports than its LEF.
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
