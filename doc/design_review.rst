@@ -1,0 +1,218 @@
+=========================
+Fecamp-HLE design review
+=========================
+
+Before any design work the plan was worked through with concrete cases: area and pins against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
+the hazards of the pipeline. Every finding below was shown with a failing case, and the plan
+was corrected before the RTL was written. The plan now holds the fixes. Bench runs are named
+by their plusargs, and a run or script that does not exist yet is marked planned.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Full sections back to back, and section N overflows stream 4 and goes raw. Its literal
+       half was freed at the end of its encode, so section N+2 landed in it while N was still
+       being sent under back-pressure, and N went out with N+2's bytes. A raw choice at the end
+       of the build had no release point at all.
+     - high
+     - A raw section keeps its literal half until the formatter has read its last word. The
+       slower period of this case is stated in the plan.
+     - ``+test=backpressure``: overflowing and build-time raw sections under output stalls,
+       checked byte for byte
+   * - DR-2
+     - (a) Five literals ``AAAAB`` looked cheaper coded, but four streams need at least six
+       literals. (b) A full section of all 256 values was kept coded at the build end and
+       then came out 10 bytes over raw once the FSE description was added. (c) 1,000
+       literals with a compressed size of 1,030 bytes do not fit a 10-bit size field.
+     - high
+     - A bound on the tree and the streams at the build end, the exact sizes again after the
+       encode with raw as the fallback, no coding under 64 literals, and the header size
+       chosen from the larger of the two sizes.
+     - ``+test=review``: 5, 6, 63, 64 and 8,192 literals near the break-even point, and a
+       section whose compressed size crosses 1,023
+   * - DR-3
+     - Literals 0 to 191 at 32 each and literal 192 at 2,048 give 192 sent weights, all 1.
+       The direct form cannot hold more than 128 weights, and FSE cannot describe a single
+       value.
+     - high
+     - The section is sent raw, and the specification lists every weight set without a
+       description.
+     - ``+test=review``: that exact section
+   * - DR-4
+     - The quarter size is known only at ``tlast``. At R = 3,000 all four quarters lie in
+       ``lit_buf0`` and at R = 6,000 quarter 3 spans both buffers, but each lane was tied to
+       one buffer.
+     - medium-high
+     - One literal fetch unit by the literal buffers reads both of them for all four lanes,
+       with one arbiter per buffer.
+     - ``+test=review``: sections of 3,000, 4,096 and 6,000 literals back to back, checked
+       byte for byte
+   * - DR-5
+     - A full section followed by a 1 KiB section. The short section's build wrote the code
+       tables while the lanes of the full one still read them every cycle.
+     - medium
+     - Lane reads have priority and a new table is written only after the previous encode
+       has ended.
+     - ``+test=review``: a full section then short sections back to back, with the stall
+       cycles printed
+   * - DR-6
+     - A synchronized reset acts two edges late, so up to three beats were taken and three
+       offered while ``rst_n`` was low, and a packet half sent was never closed.
+     - medium
+     - The synchronizer output clears ``s_axis_tready`` and ``m_axis_tvalid`` at once. The
+       half-packet outcome is specified and the neighbours share the reset.
+     - ``+test=reset``: reset mid-packet on the input and on the output, no handshake during
+       reset, and a beat offered in the first cycle after release
+   * - DR-7
+     - With the BIST select tied to 0 in ``func`` and to 1 in ``bist``, its own switch into
+       and out of BIST across 13 macros was timed in no mode.
+     - medium
+     - The select is left free in ``bist``, which times both SRAM mux inputs and the switch.
+     - sign-off timing run in ``bist``, listing paths from the select register to SRAM pins
+       (planned)
+   * - DR-8
+     - One workspace port makes every merge pass 64 cycles at any sorter width, and the tree
+       needs 255 dependent merges. The build came to 1,130 to 1,350 cycles and the period to
+       over 2,600.
+     - high
+     - 8-entry runs sorted during the collect, four passes written back, the last pass
+       streamed into the tree construction, lengths several per cycle. About 880 cycles at
+       width 8 and 950 at 4.
+     - ``+test=workload`` prints ``FIGURE section_cycles`` at the chosen ``SORT_WIDTH``. The
+       plan gives the schedule step by step
+   * - DR-9
+     - A unit gate above a register-enable gate put two ICGs into the tree budget (178 to 209
+       ps against 180), and unbalanced gated branches had given 84 ps of skew on this kit.
+     - medium-low
+     - At most one ICG level per register, the trunk on M6 and M7, and budgets of 100, 200
+       and 50 ps.
+     - the flow's clock tree script and the insertion and skew check after it, in every mode
+       and corner (planned)
+   * - DR-10
+     - SRAM inputs need 55 ps of hold plus 10 ps of uncertainty. With 80 ps of skew allowed
+       between an SRAM and its drivers, that took up to nine buffers on each of about 2,064
+       pins.
+     - medium
+     - SRAM clock pins at the leaf level of their drivers, within 20 ps, and the HB delay
+       cells allowed. About three cells a pin.
+     - sign-off hold at the fast corner after the clock tree, with the delay cell count kept
+       in the run record (planned)
+   * - L-1
+     - The tree description of section N must outlive the workspace, which the build of N+1
+       reuses.
+     - low
+     - The description is held in registers (about 1,000 flops), counted in the area.
+     - ``+test=backpressure`` (see F-1 below), and the synthesis area in the run record
+       (planned)
+   * - L-2
+     - An overflowing lane that wrote word 64 of its region would land in the other half's
+       section.
+     - low
+     - The lane stops writing after word 63 and keeps consuming literals.
+     - ``+test=backpressure``: the overflow case also checks the neighbouring section
+   * - L-3
+     - A configuration packet arriving during the build of N changed N's threshold.
+     - low
+     - Configuration is latched per section at its first beat.
+     - ``+test=review``: a configuration packet right behind a data packet
+   * - L-4
+     - Section limits that are not a multiple of 4 or are above 8,192, and empty packets.
+     - low
+     - The limit is clamped to 64 to 8,192 and rounded down to a multiple of 4, and an empty
+       section is sent as the one header byte 0x00.
+     - ``+test=review``: one case of each
+   * - L-5
+     - In ``shift`` a port with no delay on ``scan_clk`` is an unconstrained endpoint.
+     - low
+     - Every port has a delay on ``scan_clk`` in ``shift``.
+     - early sign-off run in every mode (planned)
+   * - L-6
+     - The plan left the value of ``bist_done`` and ``bist_fail`` after reset open.
+     - low
+     - Both are cleared by reset.
+     - ``+test=reset``
+   * - L-7
+     - The plan's core width of 232 um did not follow from its own 53% utilization.
+     - low
+     - 53% is the starting utilization of the synthesized cells plus macros, which gives about
+       210 to 216 by 184 um.
+     - ``flow/floorplan.tcl``, and the floorplan check in CI (planned)
+   * - L-8
+     - With both buffers of a pair in the same orientation, one of them had its control pins
+       away from the gap.
+     - low
+     - ``lit_buf1`` is placed R180 and ``str_buf1`` MX, so both pairs' control pins face the
+       gap.
+     - the flow's macro placement script and the floorplan check in CI (planned)
+   * - L-9
+     - A bump array that is not centred on the die can leave pads partly outside it.
+     - low
+     - The array is centred on the die, with every pad inside it.
+     - the flow's power grid script and the sign-off IR run (planned)
+   * - L-10
+     - Sign-off holds the port registers within 30 ps of their mean clock arrival, which
+       registers spread over several clock branches would miss.
+     - low
+     - The port registers of each interface hang on one clock branch.
+     - sign-off timing run (planned)
+   * - L-11
+     - Power-virus sections of random bytes are turned raw at build time and leave the lanes
+       idle.
+     - low
+     - The workload uses all 256 values at about 7.5 bits a literal, so every section is
+       coded.
+     - ``+test=workload``
+
+Further cases
+=============
+
+Three more cases were found later by working through the plan. They are recorded the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 9 22 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - F-1
+     - The output stalls on section 0 while sections 1 and 2 are coded. The build of section
+       1 formed its tree description over the one of section 0, which had not been sent.
+     - high
+     - fixed
+     - Description hand-off. The builder forms description N+1 only after the formatter has
+       taken description N, the next build waits until the weights have been read, and the
+       output waits for a finished description.
+     - ``+test=backpressure``: ``m_axis_tready`` low from section 0's first beat while sections
+       1 and 2 (full, coded, literals above 128) go ahead
+   * - F-2
+     - Back-to-back full sections that overflow a stream hold their literal halves through the
+       output and come about every 3,030 cycles at ``SORT_WIDTH`` = 8, above the
+       specification's 2,600.
+     - medium
+     - open
+     - Considered: release a raw section's literal half word by word as the formatter reads
+       it.
+     - listed here. A bench case that measures the period is planned
+   * - F-3
+     - After a passing BIST run, a second start is taken while sections are still in flight.
+       Until the second run ends, ``bist_done`` and ``bist_fail`` show the first run's pass.
+     - medium
+     - fixed
+     - The pins and every collar's fail flag clear when a BIST start packet is taken.
+     - ``+test=bist``: a failing run after a passing one, without reset

@@ -1,0 +1,871 @@
+==================
+Fecamp-HLE design
+==================
+
+Fecamp-HLE is the four-stream Huffman literal encoder of one compression channel. It takes
+literal sections on a 32-bit AXI4-Stream, counts them, builds a Huffman code limited to 11
+bits for each section and sends a Zstandard literals section (header, Huffman tree
+description, jump table and four bitstreams) on a 64-bit AXI4-Stream. Where coding does not
+pay it sends a raw or RLE literals section instead. The block is one flat level in ASAP7 at
+1.0 GHz, with about 50,000 cells and 13 SRAMs. The output format is the one of the Zstandard
+Compression Format, sections Literals_Section_Header, Jump Table, Huffman Tree Description,
+FSE Table Description and Huffman-coded Streams.
+
+This plan is the specification of the block. The behaviour at the ports is specified in the
+interface document, and the design review keeps the faults found in the plan with their
+fixes.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Block, top module, sign-off level
+     - ``fecamp_hle`` (one flat level, no hardened partition)
+   * - Clocks (SDC names are the port names)
+     - ``clk`` (core, 1.0 GHz) and ``scan_clk`` (scan shift, 100 MHz, asynchronous to ``clk``)
+   * - Modes
+     - ``func``, ``shift``, ``bist``
+   * - Reset
+     - ``rst_n``, active low, asserted asynchronously, released synchronously to ``clk``
+   * - Sizing parameter
+     - ``SORT_WIDTH`` (4 to 8, default 8), counts merged per cycle by the builder's sorter,
+       on ``fecamp_hle`` and ``hle_table_builder``
+   * - Throughput figure
+     - testbench line ``FIGURE section_cycles N``, read by sign-off as
+       ``bench_section_cycles``
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 67
+
+   * - Unit (module)
+     - Copies
+     - Job
+   * - ``hle_input``
+     - 1
+     - AXI4-Stream slave, configuration decode, section cutting, packing of 32 literals per
+       literal buffer word
+   * - ``hle_histogram_lane``
+     - 4
+     - lane k counts byte k of every input beat with one read-modify-write per cycle on its
+       regfile, forwarding repeated symbols
+   * - ``hle_table_builder``
+     - 1
+     - collects the four histograms, sorts the counts, builds and limits the code lengths,
+       assigns canonical codes, writes the code tables, makes the build-time choice and forms
+       the tree description
+   * - ``hle_literal_fetch``
+     - 1
+     - sits by the literal buffers, reads both buffers for all four lanes through one arbiter
+       per buffer, and hands each lane one literal per cycle, last literal of its quarter first
+   * - ``hle_encode_lane``
+     - 4
+     - code table lookup, one-cycle bit accumulator, 256-bit stream words, end marker, stops at
+       its 2 KiB region and flags overflow
+   * - ``hle_stream_port``
+     - 2
+     - one per stream buffer, arbitrates two lanes' writes and the formatter's reads
+   * - ``hle_formatter``
+     - 1
+     - AXI4-Stream master, sends the header, tree description, jump table and streams, raw and
+       RLE sections, and the BIST status packet
+   * - ``hle_section_control``
+     - 1
+     - owns the halves, the description register and the in-order section queue, makes the
+       final choice and runs the BIST sequence
+   * - ``hle_bist``
+     - 1
+     - March C- controller shared by all 13 SRAMs
+   * - wrappers
+     -
+     - ``hle_sram_256x256``, ``hle_sram_256x32``, ``hle_sram_64x256``,
+       ``hle_regfile_64x64`` (each with a BIST collar), ``hle_clock_gate``,
+       ``hle_clock_mux``, ``hle_reset_sync``
+
+Pipeline
+========
+
+A section passes four stages: landing, build, encode and output. Landing writes the literals
+into a literal buffer half while the four histogram lanes count them. The build collects the
+histograms and makes the code. The encode lanes read their quarters backward and write four
+bitstreams into a stream buffer half, and the formatter sends the packet.
+
+The literal and stream buffers are split into two halves each, so section N+1 lands while N
+is built and encoded, and N is sent while N+1 is encoded. The histograms and the code tables
+have no second copy. The input therefore stalls while the builder collects the histograms,
+and the builder writes new code tables only after the lanes have finished the previous
+section, because the code tables are single-port and read every cycle during an encode.
+
+Ownership
+---------
+
+``hle_section_control`` hands every shared resource to one owner at a time. The table gives
+the points where a resource is taken and given back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Resource
+     - Written by
+     - Taken
+     - Released
+   * - literal half (two)
+     - ``hle_input`` through the fetch write port
+     - first beat of a section (``land_start``), which needs a free half
+     - raw section: last beat sent (``fmt_done``). RLE or empty: end of build. Compressed:
+       final choice after the encode
+   * - histograms
+     - histogram lanes
+     - first beat of a section
+     - end of the collect, when all 64 words are clear (``collect_done``)
+   * - workspace
+     - builder
+     - ``build_start``
+     - coded: when the description of the section has read its weights. Otherwise: end of
+       build
+   * - code tables
+     - builder (broadcast to all four)
+     - when no encode is running or pending (``tables_free``)
+     - end of the encode of that section
+   * - stream half (two in each stream buffer)
+     - encode lanes
+     - ``encode_start``, coded sections only, halves used in turn
+     - compressed: ``fmt_done``. Turned raw after the encode: final choice
+   * - description register
+     - builder
+     - ``desc_free`` is high and the section was coded at build time
+     - compressed: ``fmt_done``. Turned raw after the encode: final choice
+
+The description is held in registers (up to 128 bytes with its headerByte) because the next
+build reuses the workspace. It is handed over in a fixed order. The builder forms description
+N+1 only after the formatter has taken description N (``desc_free``). Build N+2 waits until
+description N+1 has read its weights from the workspace. The formatter starts a compressed
+packet only when its description is finished (``desc_done``). A long stall on the output
+therefore holds back the builder and then the input, and never lets a later section overwrite a
+description that has not been sent.
+
+Sections leave in the order they arrived. A raw section keeps its literal half until the
+formatter has read its last word, because the formatter sends the literals from there.
+
+Table builder schedule
+----------------------
+
+The workspace has one port, so a merge pass costs 32 reads and 32 writes whatever the sorter
+width. The builder sorts the 256 counts as (count, symbol) pairs in runs of 8 while it
+collects them, merges the 32 runs in four passes written back to the other workspace bank,
+and streams the fifth and last pass straight into the two-queue tree construction.
+
+.. list-table:: Build cycles per section, estimated until the testbench measures them
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Step
+     - W = 8
+     - W = 7
+     - W = 6
+     - W = 5
+     - W = 4
+   * - Collect and clear the four histograms, 8-entry runs sorted on the way in
+     - 70
+     - 70
+     - 70
+     - 70
+     - 70
+   * - Four merge passes written back (runs of 16, 32, 64, 128)
+     - 280
+     - 300
+     - 315
+     - 335
+     - 350
+   * - Last pass streamed into tree construction (255 merges)
+     - 260
+     - 260
+     - 260
+     - 260
+     - 260
+   * - Code lengths from the depth histogram, several leaves per cycle
+     - 70
+     - 70
+     - 70
+     - 70
+     - 70
+   * - Length limit to 11 bits
+     - 60
+     - 60
+     - 60
+     - 60
+     - 60
+   * - Canonical codes and code table write
+     - 140
+     - 140
+     - 140
+     - 140
+     - 140
+   * - Build B
+     - 880
+     - 900
+     - 915
+     - 935
+     - 950
+   * - Sustained period P
+     - 2,504
+     - 2,514
+     - 2,522
+     - 2,532
+     - 2,539
+
+W is ``SORT_WIDTH``. All figures are estimates. Those at widths 8 and 4 come from the schedule
+itself. Only the merge passes depend on the width, so for widths 5 to 7 we take their extra
+cycles as linear in 8 − W, 17.5 cycles a step, rounded up to a multiple of 5. The tree
+description is formed after the build, while the lanes encode, so it is not part of B.
+
+Throughput
+----------
+
+.. list-table:: Stage lengths for a full section (8,192 literals)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Cycles
+   * - landing
+     - 2,048 (four literals a cycle)
+   * - build
+     - B, from the table above
+   * - encode
+     - 2,080 (2,048 plus about 30 of pipeline)
+   * - output
+     - at most 1,050 (eight bytes a cycle)
+
+The literal half of a coded section is busy from its first literal to the end of its encode.
+With two halves the sustained period is
+
+   P = (2,048 + B + 2,080) / 2
+
+which gives 2,504 cycles at B = 880 and 2,539 at B = 950. The specification's limit is 2,600
+cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the mean number of
+cycles between the first output beats of consecutive full coded sections in steady state, with
+input offered every cycle and ``m_axis_tready`` held high.
+
+A section that the builder turns raw skips the encode and costs little. A section whose stream
+overflows goes out raw after its encode, and it keeps its literal half through the output as
+well. Back to back, such sections come every
+
+   P_raw = (2,048 + B + 2,080 + 1,050) / 2
+
+cycles, 3,029 at B = 880 and 3,064 at B = 950. With the final choice and the first raw read
+added, we state this case as about 3,080 cycles per section. It is slower than the
+specification's 2,600 and is listed as open in the design review.
+
+Section encoding
+================
+
+These rules are exact. The reference model and the RTL must agree with them byte for byte.
+In this section R is the literal count of a section, count[s] the count of byte value s, and
+m the number of distinct literals.
+
+Coding choice
+-------------
+
+1. R = 0 gives a raw section (one header byte, 0x00).
+2. m = 1 gives an RLE section (header and the literal byte).
+3. R < 64 gives a raw section.
+4. Otherwise the builder makes the code and checks a bound (the build-time choice):
+
+   * B = sum of count[s] × len[s] over all s (the exact coded bits)
+   * S_bound = floor((B + 32 + 7) / 8), a bound on the four streams with their end markers
+   * T_bound = 1 + ceil(n / 2) if maxSym ≤ 128, else 128
+   * C_bound = T_bound + 6 + S_bound
+   * H_bound = 3 if max(R, C_bound) ≤ 1023, else 4
+   * raw_size = Hraw(R) + R, where Hraw(R) is 1 for R ≤ 31, 2 for R ≤ 4,095 and 3 above
+
+   Coding is kept if H_bound + C_bound + threshold < raw_size. Otherwise the section is sent
+   raw and is not encoded.
+5. After the encode the exact sizes are known. S_k is the size of stream k in bytes, T the
+   size of the tree description, C = T + 6 + S_1 + S_2 + S_3 + S_4 and H = 3 if
+   max(R, C) ≤ 1023, else 4. The section is sent raw if any stream overflowed (more than
+   2,048 bytes), if no tree description exists, or if H + C + threshold ≥ raw_size.
+   Otherwise it is sent compressed.
+
+Sections under 64 literals are never coded because four streams need at least six literals
+and coding so few never pays. The threshold (0 to 16,383 bytes) comes from the configuration.
+
+Code lengths
+------------
+
+The leaves are the symbols with a count above zero, sorted ascending by (count, symbol). The
+tree is built with two queues, the leaf queue in that order and the internal-node queue in
+creation order. Each of the m − 1 merges takes the smaller front element twice, taking the
+leaf first when weights are equal, and appends a node whose weight is the sum of the two. Only
+the depth histogram nb[d] (leaves at depth d, root at depth 0) is kept.
+
+Depths above 11 are limited by adjusting the histogram:
+
+.. code-block:: text
+
+   for i = maxDepth downto 12:
+       while nb[i] > 0:
+           j = i - 2
+           while nb[j] == 0: j = j - 1
+           nb[i]   = nb[i] - 2
+           nb[i-1] = nb[i-1] + 1
+           nb[j+1] = nb[j+1] + 2
+           nb[j]   = nb[j] - 1
+
+Lengths are then handed out by walking the sorted leaf list from its least frequent end: the
+first nb[maxLen] leaves get the longest length maxLen, the next ones the next non-empty
+length, and so on. This is done whether or not the limit step changed anything. maxLen is the
+longest length used (1 to 11).
+
+As an example of the limit step, counts that grow like the Fibonacci series over 14 symbols
+give one leaf at each depth 1 to 12 and two at depth 13. The adjustment moves them to one
+leaf at each depth 1 to 8, two at depth 10 and four at depth 11.
+
+Canonical codes
+---------------
+
+The weight of a present symbol is w[s] = maxLen + 1 − len[s], and 0 for an absent one. Codes
+follow the rule of the Zstandard Compression Format, section Huffman Tree Description
+(Conversion from weights to Huffman prefix codes). With nl[l] symbols of length l,
+start[maxLen] = 0 and start[l − 1] = (start[l] + nl[l]) >> 1 for l = maxLen down to 2.
+Symbols of length l get the codes start[l], start[l] + 1 and so on, in increasing symbol
+order.
+
+Weights sent
+------------
+
+maxSym is the largest literal present, and n = maxSym weights are sent (those of symbols 0 to
+maxSym − 1). The weight of maxSym is implied.
+
+Tree description
+----------------
+
+The description is a headerByte followed by a payload, in one of two forms.
+
+The direct form is possible if n ≤ 128. Its headerByte is 127 + n, followed by ceil(n / 2)
+bytes. Payload byte i holds weight 2i in its high nibble and weight 2i + 1 in its low nibble,
+and a final odd nibble is 0. Its size is Td = 1 + ceil(n / 2).
+
+The FSE form is possible if n ≥ 2, the n sent weights hold at least two distinct values and
+its FSE bytes F are at most 127. Its headerByte is F, followed by the F bytes, so its size is
+Tf = 1 + F. The F bytes are the table description (NCount) and then the bitstream of the
+weights, with accuracy log 6 (a 64-entry table) and two states.
+
+If both forms are possible, the FSE form is used if Tf < Td (a tie gives the direct form). If
+only one is possible, that one is used. If neither is possible the section has no description
+and is sent raw. This happens only when n > 128 and either every sent weight has the same
+value or F > 127.
+
+Normalized counts. cnt[v] (v = 0 to 11) counts the n sent weights, zeros included.
+norm[v] = 0 if cnt[v] = 0, else max(1, floor(cnt[v] × 64 / n)). The difference
+64 − sum(norm) is added to norm[vmax], where vmax has the largest cnt (the lowest v on a
+tie). norm[vmax] stays at least 1.
+
+Table description. Bits are appended LSB first and bytes are little-endian, as in the
+Zstandard Compression Format, section FSE Table Description.
+
+.. code-block:: text
+
+   put(1, 4 bits)                              accuracy log 6 - 5
+   remaining = 65;  threshold = 64;  nbBits = 7
+   v = 0;  previousZero = false
+   while remaining > 1:
+       if previousZero:
+           start = v
+           while norm[v] == 0: v = v + 1
+           while v >= start + 3: put(3, 2 bits); start = start + 3
+           put(v - start, 2 bits)
+       limit = 2 * threshold - 1 - remaining
+       remaining = remaining - norm[v]
+       value = norm[v] + 1
+       if value >= threshold: value = value + limit
+       put(value, nbBits - 1 bits if value < limit else nbBits bits)
+       previousZero = (value == 1)
+       v = v + 1
+       while remaining < threshold: nbBits = nbBits - 1; threshold = threshold / 2
+   NCount bytes = ceil(bits put / 8)
+
+Encoding table. The symbols are spread with step 43: the i-th occurrence in the list of
+symbol v repeated norm[v] times (v ascending) goes to position (43 × i) & 63. With cumul[v]
+the sum of norm below v, the state table is filled as stateTable[cumul[s]++] = 64 + u for
+u = 0 to 63, where s is the symbol at position u. Each symbol with norm > 0 then gets, in
+ascending order with total starting at 0:
+
+* norm = 1: deltaNbBits = (6 << 16) − 64, deltaFindState = total − 1, total = total + 1
+* norm ≥ 2: maxBitsOut = 6 − highbit(norm − 1), minStatePlus = norm << maxBitsOut,
+  deltaNbBits = (maxBitsOut << 16) − minStatePlus, deltaFindState = total − norm,
+  total = total + norm
+
+Bitstream. The n weights w[0] to w[n − 1] are encoded from the end with two states:
+
+.. code-block:: text
+
+   init(s):   nbBitsOut = (deltaNbBits[s] + (1 << 15)) >> 16
+              value = (nbBitsOut << 16) - deltaNbBits[s]
+              state = stateTable[(value >> nbBitsOut) + deltaFindState[s]]
+   encode(state, s):
+              nbBitsOut = (state + deltaNbBits[s]) >> 16
+              put(state, nbBitsOut bits)
+              state = stateTable[(state >> nbBitsOut) + deltaFindState[s]]
+
+   if n is odd:  state1 = init(w[n-1]); state2 = init(w[n-2])
+                 state1 = encode(state1, w[n-3]); i = n - 3
+   else:         state2 = init(w[n-1]); state1 = init(w[n-2]); i = n - 2
+   while i > 0:  state2 = encode(state2, w[i-1])
+                 state1 = encode(state1, w[i-2]); i = i - 2
+   put(state2, 6 bits); put(state1, 6 bits); put(1, 1 bit)
+   pad with zeros to a byte
+
+F is the NCount bytes plus the bitstream bytes.
+
+Streams
+-------
+
+With Q = (R + 3) >> 2, stream k (k = 0 to 3) holds the literals from k × Q up to
+min((k + 1) × Q, R), exclusive. Each stream is encoded from its last literal to its first. The
+code of each literal is appended LSB first (a code of length l takes the next l bits and holds
+its value as an integer), then one 1 bit as end marker, then zeros to the byte boundary. Byte
+j of a stream is bits 8j to 8j + 7, so S_k = ceil((bits_k + 1) / 8). A stream of more than
+2,048 bytes overflows its region.
+
+Headers
+-------
+
+The header is the Literals_Section_Header of the Zstandard Compression Format, little-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Type
+     - Size
+     - Header value
+   * - raw (0) or RLE (1)
+     - R ≤ 31
+     - 1 byte, (R << 3) | type
+   * - raw or RLE
+     - R ≤ 4,095
+     - 2 bytes, (R << 4) | (1 << 2) | type
+   * - raw or RLE
+     - R > 4,095
+     - 3 bytes, (R << 4) | (3 << 2) | type
+   * - compressed (2), four streams
+     - H = 3
+     - (C << 14) | (R << 4) | (1 << 2) | 2
+   * - compressed, four streams
+     - H = 4
+     - (C << 18) | (R << 4) | (2 << 2) | 2
+
+A raw section follows its header with the R literals, and an RLE section with the one literal
+byte. A compressed section follows it with the tree description, the jump table (S_1, S_2 and
+S_3 as 16-bit little-endian values) and streams 1 to 4 back to back.
+
+Worked example
+--------------
+
+Take a section of 64 literals made of four copies of the 16 bytes
+``00 01 00 02 00 01 03 00 02 01 00 04 00 01 02 03``. The counts are 24, 16, 12, 8 and 4 for
+the symbols 0 to 4, so R = 64 and m = 5.
+
+The sorted leaves are (4, 4), (8, 3), (12, 2), (16, 1) and (24, 0). The first merge makes a
+node of 12 from symbols 4 and 3. The second takes leaf 2 before that node because their weights
+are equal, making 24. The third takes leaves 1 and 0, again the leaf first on the tie at 24,
+making 40, and the last merge makes the root. This gives nb[2] = 3 and nb[3] = 2, so symbols
+4 and 3 get length 3 and symbols 2, 1 and 0 get length 2, with maxLen = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Length
+     - 2
+     - 2
+     - 2
+     - 3
+     - 3
+   * - Weight
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+   * - Code
+     - 01
+     - 10
+     - 11
+     - 000
+     - 001
+
+Here start[3] = 0, start[2] = (0 + 2) >> 1 = 1 and start[1] = 2. B = 140, so S_bound = 22,
+T_bound = 3, C_bound = 31 and H_bound = 3. The raw size is 66 bytes, so coding is kept at
+build time for any threshold below 32.
+
+maxSym = 4, so n = 4 and the sent weights are 2, 2, 2, 1. The direct form is 83 22 21
+(Td = 3). For the FSE form, norm[1] = 16 and norm[2] = 48. The NCount is 11 10 FD. The states
+start at 64 for w[3] and 70 for w[2], both encodes emit no bits, and the flush writes 27 and
+33 in six bits each and the end mark, giving 5B 18. So F = 5 and Tf = 6, and the direct form
+is used.
+
+Q = 16, so every stream holds one copy of the pattern. Coded from its last literal, the
+stream has 35 bits of codes and the end marker, giving the five bytes D8 92 07 3B 0B. C is
+3 + 6 + 4 × 5 = 29 and H = 3, so the header value is (29 << 14) | (64 << 4) | 6. The packet
+is 32 bytes against 66 raw:
+
+.. code-block:: text
+
+   06 44 07  83 22 21  05 00 05 00 05 00
+   D8 92 07 3B 0B  D8 92 07 3B 0B  D8 92 07 3B 0B  D8 92 07 3B 0B
+
+A threshold of 32 or 33 would turn this section raw at build time, since 34 + 32 is not
+below 66.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 44
+
+   * - Instance
+     - Macro (size in um)
+     - Copies
+     - Address map
+   * - ``u_lit_buf0``, ``u_lit_buf1``
+     - ``fakeram7_256x256`` (33.25 × 84.0)
+     - 2
+     - section byte b goes to buffer b[12] at address {half, b[11:5]}, in bits
+       [8 × b[4:0] + 7 -: 8]
+   * - ``u_str_buf0``, ``u_str_buf1``
+     - ``fakeram7_256x256`` (33.25 × 84.0)
+     - 2
+     - stream k goes to buffer k >> 1 at address {half, k[0], word[5:0]}. Stream byte j is
+       in word j >> 5, bits [8 × (j & 31) + 7 -: 8]
+   * - ``u_hist0`` to ``u_hist3``
+     - ``fakeregfile_64x64`` (8.36 × 28.0)
+     - 4
+     - word i holds the 16-bit counts of symbols 4i to 4i + 3, symbol 4i in bits 15:0
+   * - ``u_code_table0`` to ``u_code_table3``
+     - ``fakeram7_256x32`` (8.36 × 42.0)
+     - 4
+     - word j (0 to 127) holds {entry(2j + 1), entry(2j)}, with entry =
+       {1'b0, len[3:0], code[10:0]}. Words 128 to 255 are unused
+   * - ``u_workspace``
+     - ``fakeram7_64x256`` (33.25 × 46.8)
+     - 1
+     - eight 32-bit (count, symbol) entries per word, two banks of 32 words for the merge
+       passes; the rest of the layout is the builder's own
+
+Each full section uses two quarters of each literal buffer. For shorter sections a quarter
+can lie in either buffer or span both (at R = 6,000 quarter 3 starts in ``lit_buf0`` and ends
+in ``lit_buf1``), so the fetch unit serves every lane from both buffers. Each stream has 64
+words (2 KiB) in its half.
+
+The SRAMs are single-port. On a clock edge with ``ce_in``, a write replaces the whole word and
+a read returns the word in the next cycle only. The regfiles have one read and one write port,
+both on ``clk``, and a read of the address written in the same cycle returns the old word.
+Nothing in the design relies on read-during-write. The macro area is 15,068 um². No SRAM has
+a reset, so the histograms are cleared after reset and after every BIST run before
+``s_axis_tready`` rises.
+
+The fakeram Liberty files are typical-only (clock to output 218 ps, setup and hold 50 ps), so
+sign-off derates them by 10%, and every figure that rests on them is an estimate. The kit has
+no usable simulation model of ``fakeram7_64x256`` and ``fakeregfile_64x64``, so the project
+keeps its own models of those two.
+
+Clocks
+======
+
+``clk`` and ``scan_clk`` enter at the southwest corner and meet in ``hle_clock_mux``, which
+selects ``scan_clk`` when ``test_mode`` is 1. A trunk on M6 and M7 carries the mux output to
+the centre of the block, and a balanced tree spreads from there.
+
+A register sees at most one ICG level. Clock gates (``hle_clock_gate``, around the kit's
+ICG cell) serve register banks of 16 or more flops that share one load enable and are idle
+most of the time, such as the description registers, the collect and sort registers and the
+lane accumulators. A unit's idle condition is folded into each register-enable gate, so gates
+never stack. The gate's test enable is ``scan_en``. No SRAM clock is gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - ps
+   * - trunk (mux to centre)
+     - 100
+   * - tree with its ICG
+     - 200
+   * - margin
+     - 50
+   * - insertion delay limit
+     - 350
+   * - skew over all sinks, SRAM clock pins included
+     - 80
+
+SRAM clock pins hang on the register tree at the same leaf level as the registers that drive
+their inputs, within 20 ps of them. Hold at an SRAM input (55 ps derated, plus 10 ps
+uncertainty) is then met with about three delay cells a pin, placed in the channel along the
+pin edge. The HB delay cells are removed from the platform's dont-use list for this. The
+roughly 2,064 SRAM input pins need about 6,000 such cells on top of the synthesized count.
+
+Reset
+=====
+
+``rst_n`` clears the two flops of ``hle_reset_sync`` asynchronously, and the first flop's D
+input is tied to 1. The synchronizer output goes to every unit as ``rst_n`` and clears the
+``s_axis_tready`` flop in ``hle_input`` and the ``m_axis_tvalid`` flop in ``hle_formatter``
+asynchronously, so no port handshakes while ``rst_n`` is low. Release is synchronous to
+``clk``, at the second edge after the pin rises. Every other register has a synchronous reset
+or none, because the ASAP7 scan flop has no asynchronous reset. Only the synchronizer sees the
+raw reset, and these few flops stay off the scan chains.
+
+A reset drops every section in flight, including a packet partly taken on the input and a
+packet partly sent on the output. The packet partly sent ends without ``tlast``. After release
+the configuration is back to its reset values, ``bist_done`` and ``bist_fail`` are 0, and
+``s_axis_tready`` stays low until the histogram clear (64 cycles) has ended.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - Mode
+     - Clock
+     - Case analysis
+     - What is timed
+   * - ``func``
+     - ``clk``, 1.0 GHz
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 0
+     - functional paths and the AXI ports
+   * - ``shift``
+     - ``scan_clk``, 100 MHz
+     - ``test_mode`` = 1 (``scan_en`` left free)
+     - shift and capture. Every port has a delay on ``scan_clk``, 40% of the period for the
+       test pins
+   * - ``bist``
+     - ``clk``, 1.0 GHz
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - everything in ``func``, plus the BIST select register, its switch into and out of
+       BIST, both mux inputs of every SRAM, and ``bist_done`` and ``bist_fail``
+
+The BIST select is left free in ``bist`` so that the switch across all 13 macros at 1 GHz is
+timed in one mode at least.
+
+A BIST run is started by a configuration packet. It waits until every earlier section has been
+sent, stalls the input, and tests all 13 SRAMs at speed with March C- and a final element that
+writes zeros: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0, w0). Addresses
+beyond a memory's depth are skipped by its collar. Each collar keeps a sticky fail flag, and the
+flags and both pins are cleared when the BIST start packet is accepted. The run ends with one
+status packet and sets ``bist_done`` and ``bist_fail``. The histograms are cleared again after
+the run, before the input is taken up.
+
+Scan
+====
+
+Full scan uses 16 chains that differ by at most one flop, stitched by location after global
+placement. Only the reset synchronizer and the two asynchronously cleared port flops stay
+off. The ASAP7 scan flop has only a QN output, so the chains invert and the flush test allows
+for that. No chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied to 0
+and the chains exist only in the netlist.
+
+Floorplan
+=========
+
+Data flows west to east. The two literal buffers stand on the west edge with their pins
+facing east, the stream buffers on the east edge with their pins facing west, and the builder
+with its workspace sits in the centre because it reads all four histograms and writes all four
+code tables.
+
+.. code-block:: text
+
+    y=184 +-----------+---------------------------------------+-----------+
+          | lit_buf1  | fetch | lanes 2, 3: CT2 CT3 .. pack   | str_buf1  |
+          | R180      |       | H2 H3   workspace   formatter | MX        |
+     in ->|-----------| input |         + builder             |-----------|-> out
+          | lit_buf0  |       | H0 H1   (centre)              | str_buf0  |
+          | MY        | fetch | lanes 0, 1: CT0 CT1 .. pack   | R0        |
+      y=0 +-----------+---------------------------------------+-----------+
+          clk, scan_clk (SW corner)   rst_n, test pins (south edge)
+
+The core height is set by the two literal buffers and the 16 um gap between them, 2 × 84.0 +
+16 = 184 um. The width comes from a starting utilization of 53% over the synthesized cells
+plus the 15,068 um² of macros:
+
+   width = (15,068 + A_cells) / (0.53 × 184)
+
+For 5,400 to 6,000 um² of cells this is 210 to 216 um, an aspect ratio of at most 1.18, within
+the specification's 1.3. Each flop is counted at the size of its scan version, which replaces
+it right after the floorplan step. The outline is fixed at RTL freeze, from the area of the
+synthesis at that point. Macros sit flush with the core edges so that no short row forms beside
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Macro
+     - Orientation
+     - Place
+   * - ``lit_buf0``
+     - MY
+     - west edge, south half, pins east
+   * - ``lit_buf1``
+     - R180
+     - west edge, north half, pins east, control pins toward the gap
+   * - ``str_buf0``
+     - R0
+     - east edge, south half, pins west
+   * - ``str_buf1``
+     - MX
+     - east edge, north half, pins west, control pins toward the gap
+
+The histogram regfiles sit west of centre (H0 and H1 south, H2 and H3 north) and the
+workspace in the centre. Each code table sits near mid-width in the half of its lane, on the
+side toward the builder (CT0 and CT1 south, CT2 and CT3 north).
+
+``hle_input``, ``hle_literal_fetch`` and the input pins use the gap between the literal
+buffers and the strip along their pin edges, so the 256-bit read buses stay local and only
+bytes travel east. Lanes 0 and 1 fill the south half toward ``str_buf0``, lanes 2 and 3 the
+north half toward ``str_buf1``. ``hle_formatter`` and the output pins sit in the gap between
+the stream buffers. Each macro keeps a channel of at least 8 um along its pin edge and a 2 um
+halo elsewhere. The macros block M1 to M4 only, so M5 to M7 route over them.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``s_axis_*`` (the splitter abuts)
+   * - east
+     - ``m_axis_*`` (the assembler is a channel away)
+   * - south
+     - ``rst_n`` (next to the clocks), ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``bist_done``, ``bist_fail``
+   * - southwest corner
+     - ``clk``, ``scan_clk``, where the engine's clock spine ends
+
+Signals use M1 to M7, and M8 and M9 carry power only.
+
+Power grid
+==========
+
+M1 rails follow the rows. Straps run on M5 (vertical), M6 and M7, and on M8 and M9 at the
+50 um bump pitch. Each macro gets M5 straps over its M4 supply pins. The bumps form a VDD and
+VSS checkerboard at 50 um pitch over the whole block, centred on the die so that every pad
+lies inside it. Sign-off feeds the grid at each bump's footprint, a 16 um pad on the M9 straps
+under it, never over all top straps.
+
+The specification's limit is 3% per rail at 1.25 times the power-virus power. Static drop is
+linear in current, so this is 2.4% at the simulated power-virus power. Power is taken at the
+SS corner from the workload run, with the SRAM powers of the specification added (5.0 mW for
+each 256x256, 1.5 mW for each 64x64, 1.2 mW for each 256x32 and 3.0 mW for the 64x256, 33.8 mW
+in all). The lanes and their SRAMs are the densest load. Hot spots are cleared with added
+straps and vias, or by spreading clock buffers.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - macro area
+     - 15,068 um²
+     - 4 × 33.25 × 84.0 + 4 × 8.36 × 28.0 + 4 × 8.36 × 42.0 + 33.25 × 46.8
+   * - core height
+     - 184 um
+     - 2 × 84.0 um literal buffers and the 16 um gap
+   * - core width
+     - 210 to 216 um
+     - (15,068 + 5,400 to 6,000) / (0.53 × 184)
+   * - cells
+     - about 50,000, plus about 6,000 hold cells
+     - synthesis estimate (5,400 to 6,000 um²), hold cells from 2,064 SRAM input pins at
+       about three each
+   * - description registers
+     - about 1,000 flops
+     - up to 128 bytes, counted in the cell estimate
+   * - input port budget
+     - 400 ps
+     - external input delay and output delay on ``s_axis_*``, from the mean clock arrival at
+       the port registers, in ``func`` and ``bist``
+   * - output port budget
+     - 500 ps
+     - the same on ``m_axis_*``, the assembler being a channel away
+   * - internal time at the ports
+     - 570 and 470 ps
+     - 1,000 ps less the budget and 30 ps setup uncertainty, for one or two cell levels and
+       a flop
+   * - clock uncertainty
+     - 30 ps setup, 10 ps hold
+     - specification
+   * - insertion delay
+     - 350 ps
+     - trunk 100 + tree 200 + margin 50
+   * - skew
+     - 80 ps, port registers within 30 ps of their mean
+     - one clock branch per interface
+   * - build B
+     - 880 to 950 cycles
+     - at most 1,070 for P ≤ 2,600
+   * - IR drop
+     - 2.4% at simulated power
+     - 3% / 1.25
+
+Every ``s_axis_*`` and ``m_axis_*`` port meets a register within one or two cell levels.
+
+Implementation status
+=====================
+
+This section is kept by the integrator and holds measured figures only. None has been
+measured yet. The outline is fixed at RTL freeze, which has not been declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``section_cycles`` at the chosen ``SORT_WIDTH``
+     - ≤ 2,600
+     - not measured
+   * - build B at the chosen ``SORT_WIDTH``
+     - ≤ 1,070
+     - not measured
+   * - synthesized cell area and count
+     - about 5,400 to 6,000 um², 50,000 cells
+     - not measured
+   * - core outline
+     - about 210 to 216 × 184 um
+     - not fixed
+   * - insertion delay and skew
+     - 350 ps, 80 ps
+     - not measured
+   * - worst setup and hold slack, every mode and corner
+     - ≥ 0
+     - not measured
+   * - static IR drop per rail
+     - ≤ 2.4% at simulated power
+     - not measured
+   * - SLVT share of cells
+     - ≤ 35%
+     - not measured
