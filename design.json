@@ -11,6 +11,9 @@
     "rtl/hle_bist.sv",
     "rtl/hle_input.sv",
     "rtl/hle_histogram_lane.sv",
+    "rtl/hle_builder_run_sort.sv",
+    "rtl/hle_builder_merge.sv",
+    "rtl/hle_builder_describe.sv",
     "rtl/hle_table_builder.sv",
     "rtl/hle_literal_fetch.sv",
     "rtl/hle_encode_lane.sv",
@@ -21,23 +24,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tb_fecamp_hle",
-    "files": ["tb/tb_fecamp_hle.sv"],
+    "files": [
+      "tb/tb_fecamp_hle.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hle_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_section_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Zstandard Compression Format", "Memory Bandwidth Reduction in Video Coding Systems Through Context Adaptive Lossless Reference Frame Compression"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_section_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Zstandard Compression Format",
+      "Memory Bandwidth Reduction in Video Coding Systems Through Context Adaptive Lossless Reference Frame Compression"
+    ]
+  }
 }
