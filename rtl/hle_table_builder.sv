@@ -1,11 +1,15 @@
 // Table builder: turns the four lane histograms into the section's Huffman code.
-// We collect the histograms into sorted eight-entry runs in the workspace, merge them in five
-// passes, build the tree with two queues (internal nodes spill to the workspace), recover the
-// depth histogram walking the merges backward, limit it to 11 bits and hand out lengths from the
-// least frequent leaf. Canonical codes then go to the code tables, and the weight description is
-// formed afterward by hle_builder_describe while the lanes encode.
+// We sort the counts into eight-entry runs as they arrive, merge pairs of runs on the way into
+// the workspace, and finish the sort with four merge passes. The tree is built with two queues
+// (internal nodes spill to the workspace), the depth histogram is recovered by walking the merges
+// from the root down, limited to 11 bits, and lengths are handed out from the least frequent
+// leaf. Canonical codes go to the code tables, and hle_builder_describe then forms the weight
+// description while the lanes encode. The merger takes eight keys a step at every SORT_WIDTH,
+// because the workspace port, not the merger, sets the pass time.
 module hle_table_builder #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int SORT_WIDTH = 8
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,10 +43,6 @@ module hle_table_builder #(
 );
 
   localparam int DEPTHS = 20;
-
-  if (SORT_WIDTH < 4 || SORT_WIDTH > 8) begin : g_sort_width_check
-    $error("SORT_WIDTH must lie between 4 and 8");
-  end
 
   localparam logic [1:0] KIND_CODED = 2'd0;
   localparam logic [1:0] KIND_RAW = 2'd1;
@@ -270,6 +270,8 @@ module hle_table_builder #(
   assign effective_last_a = (word_valid && !word_tag[0]) ? word_keys[7] : last_a;
   assign effective_last_b = (word_valid && word_tag[0]) ? word_keys[7] : last_b;
 
+  // The next block comes from the run whose last fetched block ends lower. Merged against the
+  // eight resident keys, every step then emits the eight smallest keys not yet written.
   always_comb begin
     logic a_done;
     logic b_done;
@@ -348,9 +350,9 @@ module hle_table_builder #(
   logic [5:0]  list_word;
   logic [7:0][21:0] list_window0;
   logic [7:0][21:0] list_window1;
+  logic [1:0]  list_asked;
   logic        list_valid0;
   logic        list_valid1;
-  logic        list_pending;
   logic [21:0] list_key0;
   logic [21:0] list_key1;
   logic        list_ok1;
@@ -377,9 +379,9 @@ module hle_table_builder #(
   logic [1:0][7:0][15:0] ring;
   logic [7:0][15:0] head_window0;
   logic [7:0][15:0] head_window1;
+  logic [1:0]  head_asked;
   logic        head_valid0;
   logic        head_valid1;
-  logic        head_pending;
   logic [13:0] node0;
   logic [13:0] node1;
   logic        node0_ok;
@@ -521,28 +523,36 @@ module hle_table_builder #(
   assign head_shift = tree_step && ({1'b0, head[2:0]} + {2'b0, node_children} >= 4'd8);
   assign head_word_next = head_shift ? head_word + 5'd1 : head_word;
 
+  // Two-word windows with a read in flight for each word. Complete node words are fetched
+  // while they are still in the ring, so the head never waits for them.
+  logic       list_request_slot;
+  logic       head_request_slot;
+  logic [1:0] list_present;
+  logic [1:0] head_present;
+
+  assign list_present = {list_valid1, list_valid0} | list_asked;
+  assign head_present = {head_valid1, head_valid0} | head_asked;
+
   always_comb begin
     list_request = 1'b0;
-    list_request_word = list_word[4:0];
-    if (!list_pending) begin
-      if (!list_valid0 && list_word < 6'd32) begin
+    list_request_slot = 1'b0;
+    for (int k = 1; k >= 0; k--) begin
+      if (!list_present[k] && list_word + 6'(k) < 6'd32) begin
         list_request = 1'b1;
-      end else if (!list_valid1 && list_word < 6'd31) begin
-        list_request = 1'b1;
-        list_request_word = list_word[4:0] + 5'd1;
+        list_request_slot = 1'(k);
       end
     end
+    list_request_word = 5'(list_word + {5'd0, list_request_slot});
     head_request = 1'b0;
-    head_request_word = head_word;
-    if (!head_pending) begin
-      if (!head_valid0 && 6'(head_word) + 6'd2 <= 6'(tail_word) && 6'(head_word) < spilled_words) begin
+    head_request_slot = 1'b0;
+    for (int k = 1; k >= 0; k--) begin
+      if (!head_present[k] && 6'(head_word) + 6'(k) + 6'd1 <= 6'(tail_word)
+          && 6'(head_word) + 6'(k) < spilled_words) begin
         head_request = 1'b1;
-      end else if (!head_valid1 && 6'(head_word) + 6'd3 <= 6'(tail_word)
-                   && 6'(head_word) + 6'd1 < spilled_words) begin
-        head_request = 1'b1;
-        head_request_word = head_word + 5'd1;
+        head_request_slot = 1'(k);
       end
     end
+    head_request_word = head_word + {4'd0, head_request_slot};
   end
 
   assign tree_spill = (state == S_TREE || state == S_TREE_FLUSH) && spill_pending;
@@ -552,32 +562,37 @@ module hle_table_builder #(
 
   always_ff @(posedge clk) begin
     if (state == S_MERGE || state == S_LIMIT) begin
-      list_position <= zero_entries;
-      list_word <= 6'(zero_entries[8:3]);
+      list_position <= (state == S_MERGE) ? zero_entries : 9'd0;
+      list_word <= (state == S_MERGE) ? 6'(zero_entries[8:3]) : 6'd0;
       list_valid0 <= 1'b0;
       list_valid1 <= 1'b0;
-      list_pending <= 1'b0;
+      list_asked <= '0;
     end else begin
-      list_position <= list_position + {7'b0, list_advance};
+      logic [1:0] asked;
+      asked = list_asked;
       if (list_issue) begin
-        list_pending <= 1'b1;
+        asked[list_request_slot] = 1'b1;
       end
+      list_position <= list_position + {7'b0, list_advance};
       if (list_shift) begin
         list_window0 <= list_window1;
         list_valid0 <= list_valid1;
         list_valid1 <= 1'b0;
+        asked = {1'b0, asked[1]};
         list_word <= list_word + 6'd1;
       end
       if ((state == S_TREE || state == S_ASSIGN) && word_valid && word_tag == 3'd1) begin
-        list_pending <= 1'b0;
         if ({1'b0, word_index} == list_word_next) begin
           list_valid0 <= 1'b1;
           list_window0 <= word_keys;
+          asked[0] = 1'b0;
         end else if ({1'b0, word_index} == list_word_next + 6'd1) begin
           list_valid1 <= 1'b1;
           list_window1 <= word_keys;
+          asked[1] = 1'b0;
         end
       end
+      list_asked <= asked;
     end
   end
 
@@ -587,7 +602,7 @@ module hle_table_builder #(
       head <= '0;
       head_valid0 <= 1'b0;
       head_valid1 <= 1'b0;
-      head_pending <= 1'b0;
+      head_asked <= '0;
       spill_pending <= 1'b0;
       spilled_words <= '0;
       spill_flushed <= 1'b0;
@@ -614,27 +629,37 @@ module hle_table_builder #(
       end
 
       // head window
-      if (tree_head_read) begin
-        head_pending <= 1'b1;
-      end
-      if (head_shift) begin
-        head_window0 <= head_window1;
-        head_valid0 <= head_valid1;
-        head_valid1 <= 1'b0;
-      end
-      if (state == S_TREE && word_valid && word_tag == 3'd2) begin
-        head_pending <= 1'b0;
-        if (word_index == head_word_next) begin
-          head_valid0 <= 1'b1;
-          for (int i = 0; i < 8; i++) begin
-            head_window0[i] <= word_keys[i][15:0];
+      begin
+        logic [1:0] asked;
+        asked = head_asked;
+        if (tree_head_read) begin
+          asked[head_request_slot] = 1'b1;
+        end
+        if (head_shift) begin
+          head_window0 <= head_window1;
+          head_valid0 <= head_valid1;
+          head_valid1 <= 1'b0;
+          asked = {1'b0, asked[1]};
+        end
+        if (state == S_TREE && word_valid && word_tag == 3'd2) begin
+          for (int k = 0; k < 2; k++) begin
+            if (word_index == head_word_next + 5'(k)) begin
+              asked[k] = 1'b0;
+            end
           end
-        end else if (word_index == head_word_next + 5'd1) begin
-          head_valid1 <= 1'b1;
-          for (int i = 0; i < 8; i++) begin
-            head_window1[i] <= word_keys[i][15:0];
+          if (word_index == head_word_next) begin
+            head_valid0 <= 1'b1;
+            for (int i = 0; i < 8; i++) begin
+              head_window0[i] <= word_keys[i][15:0];
+            end
+          end else if (word_index == head_word_next + 5'd1) begin
+            head_valid1 <= 1'b1;
+            for (int i = 0; i < 8; i++) begin
+              head_window1[i] <= word_keys[i][15:0];
+            end
           end
         end
+        head_asked <= asked;
       end
     end
   end
@@ -728,32 +753,72 @@ module hle_table_builder #(
   logic [3:0]  max_length;
   logic [3:0]  max_length_found;
 
-  // Per-level change of the depth histogram: two leaf groups in the depth walk, or one step
-  // of the limit (-2 at i, +1 at i-1, +2 at j+1, -1 at j).
+  // Per-level change of the depth histogram in the depth walk: two leaf groups a cycle
   logic [DEPTHS-1:0][3:0] depth_delta;
 
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
       depth_delta[d] = 4'd0;
-      if (state == S_DEPTH) begin
-        if (5'(d) == level_high + 5'd1) begin
-          depth_delta[d] = depth_delta[d] + {2'b0, 2'd2 - children_high};
+      if (5'(d) == level_high + 5'd1) begin
+        depth_delta[d] = depth_delta[d] + {2'b0, 2'd2 - children_high};
+      end
+      if (pair_node && 5'(d) == level_low + 5'd1) begin
+        depth_delta[d] = depth_delta[d] + {2'b0, 2'd2 - children_low};
+      end
+    end
+  end
+
+  // Length limit in batches. One step splits the deepest leaf at j <= i-2 (-2 at i, +1 at
+  // i-1, +2 at j+1, -1 at j). Since j is the deepest, the following steps expand that leaf
+  // completely before touching another one, so k whole expansions of 2^e - 1 steps
+  // (e = i-1-j) are taken at once: -2k(2^e-1) at i, +k(2^e-1) + k*2^e at i-1, -k at j.
+  // k is capped by P >> e (P = pairs left at i), which never overshoots P / (2^e - 1).
+  logic        limit_apply;
+  logic [4:0]  limit_target;
+  logic [4:0]  limit_span;
+  logic [7:0]  limit_batch;
+  logic [7:0]  batch_found;
+  logic [DEPTHS-1:0][9:0] limit_delta;
+
+  always_comb begin
+    logic [7:0] pairs_left;
+    logic [7:0] pairs_cap;
+    logic [4:0] span;
+    pairs_left = depth_count[limit_level][8:1];
+    span = limit_level - limit_found - 5'd1;
+    pairs_cap = (span == 5'd1) ? pairs_left : pairs_left >> span;
+    batch_found = (9'(pairs_cap) < depth_count[limit_found]) ? pairs_cap : depth_count[limit_found][7:0];
+  end
+
+  always_comb begin
+    logic [9:0] expanded;
+    logic [9:0] steps;
+    expanded = 10'({2'b0, limit_batch} << limit_span);
+    steps = expanded - {2'b0, limit_batch};
+    for (int d = 0; d < DEPTHS; d++) begin
+      limit_delta[d] = 10'd0;
+      if (limit_batch == 8'd0) begin
+        if (5'(d) == limit_level) begin
+          limit_delta[d] = 10'h3FE;
         end
-        if (pair_node && 5'(d) == level_low + 5'd1) begin
-          depth_delta[d] = depth_delta[d] + {2'b0, 2'd2 - children_low};
+        if (5'(d) + 5'd1 == limit_level) begin
+          limit_delta[d] = limit_delta[d] + 10'd1;
+        end
+        if (5'(d) == limit_target + 5'd1) begin
+          limit_delta[d] = limit_delta[d] + 10'd2;
+        end
+        if (5'(d) == limit_target) begin
+          limit_delta[d] = 10'h3FF;
         end
       end else begin
         if (5'(d) == limit_level) begin
-          depth_delta[d] = 4'hE;
+          limit_delta[d] = 10'd0 - {steps[8:0], 1'b0};
         end
         if (5'(d) + 5'd1 == limit_level) begin
-          depth_delta[d] = depth_delta[d] + 4'd1;
+          limit_delta[d] = steps + expanded;
         end
-        if (5'(d) == limit_found + 5'd1) begin
-          depth_delta[d] = depth_delta[d] + 4'd2;
-        end
-        if (5'(d) == limit_found) begin
-          depth_delta[d] = 4'hF;
+        if (5'(d) == limit_target) begin
+          limit_delta[d] = 10'd0 - {2'b0, limit_batch};
         end
       end
     end
@@ -779,6 +844,8 @@ module hle_table_builder #(
   logic [8:0]  length_left;
   logic [11:1][3:0] lower_length;
   logic [21:0] assign_key_second;
+  logic        first_absent;
+  logic        second_absent;
   logic [3:0]  length_first;
   logic [3:0]  length_second;
   logic [3:0]  length_after;
@@ -799,11 +866,21 @@ module hle_table_builder #(
   assign assign_key = list_key0;
   assign assign_key_second = list_key1;
 
+  // The walk starts at the zero counts, which get length 0, so every literal is written once
+  // and the bank needs no clear.
+  assign first_absent = list_position < zero_entries;
+  assign second_absent = list_position + 9'd1 < zero_entries;
+
   always_comb begin
     logic [3:0] second_level;
     logic [8:0] second_left;
     length_first = current_length;
-    if (length_left >= 9'd2 || !assign_pair) begin
+    if (first_absent) begin
+      length_first = 4'd0;
+      length_second = second_absent ? 4'd0 : current_length;
+      second_level = current_length;
+      second_left = second_absent ? length_left : length_left - 9'd1;
+    end else if (length_left >= 9'd2 || !assign_pair) begin
       length_second = current_length;
       second_level = current_length;
       second_left = length_left - (assign_pair ? 9'd2 : 9'd1);
@@ -812,7 +889,7 @@ module hle_table_builder #(
       second_level = lower_length[current_length];
       second_left = depth_count[lower_length[current_length]] - 9'd1;
     end
-    if (second_left == 9'd0) begin
+    if (second_left == 9'd0 && !second_absent) begin
       length_after = lower_length[second_level];
       left_after = depth_count[lower_length[second_level]];
     end else begin
@@ -827,15 +904,13 @@ module hle_table_builder #(
   // code lengths by literal, clock-gated bank
   logic [255:0][3:0] code_length;
   logic        length_clock;
-  logic        length_clear;
   logic        length_write;
 
-  assign length_clear = (state == S_IDLE) && build_start;
   assign length_write = assign_step;
 
   hle_clock_gate u_length_gate (
     .clk         (clk),
-    .enable      (length_clear | length_write),
+    .enable      (length_write),
     .test_enable (scan_en),
     .gated_clk   (length_clock)
   );
@@ -853,9 +928,7 @@ module hle_table_builder #(
 
   always_ff @(posedge length_clock) begin
     for (int s = 0; s < 256; s++) begin
-      if (length_clear) begin
-        code_length[s] <= 4'd0;
-      end else if (first_row[s / 16] && first_column[s % 16]) begin
+      if (first_row[s / 16] && first_column[s % 16]) begin
         code_length[s] <= length_first;
       end else if (second_row[s / 16] && second_column[s % 16]) begin
         code_length[s] <= length_second;
@@ -1062,7 +1135,7 @@ module hle_table_builder #(
           end
         end
         S_LIMIT: begin
-          if (limit_level <= 5'd11) begin
+          if (limit_level <= 5'd11 && !limit_apply) begin
             state <= S_ASSIGN;
           end
         end
@@ -1219,18 +1292,25 @@ module hle_table_builder #(
           end
         end
       end
-      if (limit_level <= 5'd11) begin
+      if (limit_apply) begin
+        limit_apply <= 1'b0;
+        for (int d = 1; d < DEPTHS; d++) begin
+          depth_count[d] <= 9'(depth_count[d] + limit_delta[d][8:0]);
+        end
+      end else if (limit_level <= 5'd11) begin
         max_length <= max_length_found;
       end else if (depth_count[limit_level] == 9'd0) begin
         limit_level <= limit_level - 5'd1;
       end else begin
-        for (int d = 1; d < DEPTHS; d++) begin
-          depth_count[d] <= depth_count[d] + {{5{depth_delta[d][3]}}, depth_delta[d]};
-        end
+        limit_apply <= 1'b1;
+        limit_target <= limit_found;
+        limit_span <= limit_level - limit_found - 5'd1;
+        limit_batch <= batch_found;
       end
     end
     if (state == S_DEPTH && depth_finished) begin
       limit_level <= max_depth;
+      limit_apply <= 1'b0;
     end
   end
 
