@@ -51,8 +51,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=hold_description",
+      "+test=bist",
+      "+test=bist +workspace_stuck_ns=8000",
+      "+test=bist_stalls +seed=4",
+      "+test=reset_input",
+      "+test=reset_output",
+      "+test=overflow +seed=1",
+      "+test=overflow_header",
+      "+test=stalls +seed=2",
+      "+test=limits +seed=3",
+      "+test=sizes"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/hle_model.py",
