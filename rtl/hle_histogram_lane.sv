@@ -144,7 +144,13 @@ module hle_histogram_lane (
     end
     current_count = current_word[16*symbol_2[1:0] +: 16];
     updated_word = current_word;
-    updated_word[16*symbol_2[1:0] +: 16] = current_count + 16'd1;
+    // Each slot is written with a constant select. A variable-select store becomes a negative
+    // shift in the Yosys netlist, and Verilator simulates that shift wrongly.
+    for (int k = 0; k < 4; k++) begin
+      if (symbol_2[1:0] == 2'(k)) begin
+        updated_word[16*k +: 16] = current_count + 16'd1;
+      end
+    end
   end
 
   always_ff @(posedge lane_clk) begin
