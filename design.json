@@ -78,7 +78,9 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/bist.sdc"
     ]
   },
   "goal": {

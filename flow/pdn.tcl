@@ -1,0 +1,58 @@
+# Power grid
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bump array
+# Bumps stand at 50 um pitch, VDD and VSS alternating, in an array centred on
+# the die with every 16 um pad inside it. Each bump row gets an M8 pair and each
+# bump column an M9 pair, both straps of a pair under the pad, so every bump
+# lands on a strap of its own net.
+set bump_pitch 50.0
+set pad_size 16.0
+set top_width 1.6
+set top_spacing 6.4
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_row [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set pair_half [expr {$top_width + $top_spacing / 2}]
+set m9_offset [expr {$first_column - $pair_half - [ord::dbu_to_microns [$core xMin]]}]
+set m8_offset [expr {$first_row - $pair_half - [ord::dbu_to_microns [$core yMin]]}]
+utl::report [format "Bumps: %d x %d at %.1f um pitch, first at (%.2f, %.2f)" \
+  $columns $bump_rows $bump_pitch $first_column $first_row]
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $bump_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays above M6 break the deck's cut spacing (V6 and V7
+# want 45 nm between cuts, V8 57 nm), so the cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grids
+# Every macro has its supply pins on M4 across its full width, and blocks M1
+# to M4 only. M5 straps over each macro pick the pins up and join the M6 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
