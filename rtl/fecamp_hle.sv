@@ -54,6 +54,9 @@ module fecamp_hle #(
 
   // Input to control, lanes and fetch
   logic            land_allow;
+  logic            raw_hold;
+  logic            raw_hold_half;
+  logic [8:0]      raw_words_read;
   logic            land_start;
   logic            land_half;
   logic            land_done;
@@ -80,6 +83,9 @@ module fecamp_hle #(
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .land_allow     (land_allow),
+    .raw_hold       (raw_hold),
+    .raw_hold_half  (raw_hold_half),
+    .raw_words_read (raw_words_read),
     .land_start     (land_start),
     .land_half      (land_half),
     .land_done      (land_done),
@@ -624,6 +630,7 @@ module fecamp_hle #(
     .raw_read_ready    (raw_read_ready),
     .raw_data_valid    (raw_data_valid),
     .raw_data          (raw_data),
+    .raw_words_read    (raw_words_read),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tkeep      (m_axis_tkeep),
     .m_axis_tuser      (m_axis_tuser),
@@ -637,6 +644,8 @@ module fecamp_hle #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .land_allow        (land_allow),
+    .raw_hold          (raw_hold),
+    .raw_hold_half     (raw_hold_half),
     .land_start        (land_start),
     .land_half         (land_half),
     .land_done         (land_done),

@@ -38,6 +38,7 @@ module hle_formatter (
   input  logic               raw_read_ready,
   input  logic               raw_data_valid,
   input  logic [255:0]       raw_data,
+  output logic [8:0]         raw_words_read,
 
   output logic [63:0]        m_axis_tdata,
   output logic [7:0]         m_axis_tkeep,
@@ -290,6 +291,15 @@ module hle_formatter (
   always_ff @(posedge clk) begin
     if (request_grant) begin
       waiting_target <= request_target;
+    end
+  end
+
+  // Raw words already read; the input may land the next section over them
+  always_ff @(posedge clk) begin
+    if (fmt_take) begin
+      raw_words_read <= 9'd0;
+    end else if (request_grant && request_target == TargetRaw) begin
+      raw_words_read <= raw_words_read + 9'd1;
     end
   end
 

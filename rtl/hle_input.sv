@@ -17,6 +17,9 @@ module hle_input (
   output logic               s_axis_tready,
 
   input  logic               land_allow,
+  input  logic               raw_hold,
+  input  logic               raw_hold_half,
+  input  logic [8:0]         raw_words_read,
   output logic               land_start,
   output logic               land_half,
   output logic               land_done,
@@ -171,6 +174,8 @@ module hle_input (
   logic [13:0] limit_used;
   logic        section_end;
   logic        word_write;
+  logic        target_half;
+  logic        word_held;
 
   assign head_config = packet_open ? packet_config : head_user;
 
@@ -181,13 +186,18 @@ module hle_input (
     end
   end
 
+  // While the formatter still sends a raw section from the half we land in, a beat only goes
+  // into a word that the formatter has already read, so its bytes are never overwritten.
+  assign count_base = section_open ? section_count : 14'd0;
+  assign target_half = section_open ? land_half : ~land_half;
+  assign word_held = raw_hold & (target_half == raw_hold_half) & ({1'b0, count_base[12:5]} >= raw_words_read);
+
   // A control update takes a cycle or two, so one start per lowering of land_allow.
   assign can_start = land_allow & ~start_guard;
   assign config_pop = head_valid & head_config;
-  assign data_pop = head_valid & ~head_config & (section_open | can_start);
+  assign data_pop = head_valid & ~head_config & (section_open | can_start) & ~word_held;
   assign queue_pop = config_pop | data_pop;
 
-  assign count_base = section_open ? section_count : 14'd0;
   assign count_new = count_base + {11'd0, head_literals};
   assign limit_used = section_open ? section_limit : config_limit;
   assign section_end = head_last | (count_new == limit_used);

@@ -8,6 +8,8 @@ module hle_section_control (
   input  logic              rst_n,
 
   output logic              land_allow,
+  output logic              raw_hold,
+  output logic              raw_hold_half,
   input  logic              land_start,
   input  logic              land_half,
   input  logic              land_done,
@@ -116,8 +118,6 @@ module hle_section_control (
   // Formatter occupancy
   logic        fmt_active;
   logic        fmt_current_compressed;
-  logic        fmt_current_holds_lit;
-  logic        fmt_current_lit_half;
   logic        fmt_current_str_half;
 
   // Start-up and BIST sequence
@@ -296,13 +296,13 @@ module hle_section_control (
         lit_release[entry_lit_half[choice_entry]] = 1'b1;
       end
     end
-    if (fmt_done && fmt_active) begin
-      if (fmt_current_holds_lit) begin
-        lit_release[fmt_current_lit_half] = 1'b1;
-      end
-      if (fmt_current_compressed) begin
-        str_release[fmt_current_str_half] = 1'b1;
-      end
+    // A raw section gives its literal half back when the formatter takes it, and the input
+    // then lands the next section behind the formatter's raw reads (raw_hold).
+    if (fmt_take && fmt_take_section && entry_holds_lit[queue_head]) begin
+      lit_release[entry_lit_half[queue_head]] = 1'b1;
+    end
+    if (fmt_done && fmt_active && fmt_current_compressed) begin
+      str_release[fmt_current_str_half] = 1'b1;
     end
   end
 
@@ -331,6 +331,7 @@ module hle_section_control (
       encode_running <= 1'b0;
       lanes_seen <= 4'd0;
       fmt_active <= 1'b0;
+      raw_hold <= 1'b0;
     end else begin
       // landing
       if (land_start) begin
@@ -413,6 +414,11 @@ module hle_section_control (
       if (fmt_done && fmt_active && fmt_current_compressed) begin
         desc_busy <= 1'b0;
       end
+      if (fmt_take && fmt_take_section && entry_holds_lit[queue_head]) begin
+        raw_hold <= 1'b1;
+      end else if (fmt_done) begin
+        raw_hold <= 1'b0;
+      end
 
       // halves
       lit_busy <= (lit_busy & ~lit_release) | ({1'b0, land_start & land_half} << 1) | {1'b0, land_start & ~land_half};
@@ -447,9 +453,8 @@ module hle_section_control (
     end
     if (fmt_take) begin
       fmt_current_compressed <= fmt_take_section & (head_kind == KindCoded);
-      fmt_current_holds_lit <= fmt_take_section & entry_holds_lit[queue_head];
-      fmt_current_lit_half <= entry_lit_half[queue_head];
       fmt_current_str_half <= entry_str_half[queue_head];
+      raw_hold_half <= entry_lit_half[queue_head];
     end
   end
 
