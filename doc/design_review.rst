@@ -28,7 +28,7 @@ Findings
      - high
      - A raw section keeps its literal half until the formatter has read its last word. The
        slower period of this case is stated in the plan.
-     - ``+test=backpressure``: overflowing and build-time raw sections under output stalls,
+     - ``+test=overflow`` and ``+test=overflow_header``: overflowing and build-time raw sections under output stalls,
        checked byte for byte
    * - DR-2
      - (a) Five literals ``AAAAB`` looked cheaper coded, but four streams need at least six
@@ -39,7 +39,7 @@ Findings
      - A bound on the tree and the streams at the build end, the exact sizes again after the
        encode with raw as the fallback, no coding under 64 literals, and the header size
        chosen from the larger of the two sizes.
-     - ``+test=review``: 5, 6, 63, 64 and 8,192 literals near the break-even point, and a
+     - ``+test=sizes`` and ``+test=stalls``: 5, 6, 63, 64 and 8,192 literals near the break-even point, and a
        section whose compressed size crosses 1,023
    * - DR-3
      - Literals 0 to 191 at 32 each and literal 192 at 2,048 give 192 sent weights, all 1.
@@ -48,7 +48,7 @@ Findings
      - high
      - The section is sent raw, and the specification lists every weight set without a
        description.
-     - ``+test=review``: that exact section
+     - ``+test=limits`` and ``+test=sizes``: that exact section
    * - DR-4
      - The quarter size is known only at ``tlast``. At R = 3,000 all four quarters lie in
        ``lit_buf0`` and at R = 6,000 quarter 3 spans both buffers, but each lane was tied to
@@ -56,7 +56,7 @@ Findings
      - medium-high
      - One literal fetch unit by the literal buffers reads both of them for all four lanes,
        with one arbiter per buffer.
-     - ``+test=review``: sections of 3,000, 4,096 and 6,000 literals back to back, checked
+     - ``+test=stalls`` and ``+test=reset_output``: sections of 3,000, 4,096 and 6,000 literals back to back, checked
        byte for byte
    * - DR-5
      - A full section followed by a 1 KiB section. The short section's build wrote the code
@@ -64,7 +64,7 @@ Findings
      - medium
      - Lane reads have priority and a new table is written only after the previous encode
        has ended.
-     - ``+test=review``: a full section then short sections back to back, with the stall
+     - ``+test=sizes``, ``+test=stalls`` and ``+test=reset_input``: a full section then short sections back to back, with the stall
        cycles printed
    * - DR-6
      - A synchronized reset acts two edges late, so up to three beats were taken and three
@@ -72,7 +72,7 @@ Findings
      - medium
      - The synchronizer output clears ``s_axis_tready`` and ``m_axis_tvalid`` at once. The
        half-packet outcome is specified and the neighbours share the reset.
-     - ``+test=reset``: reset mid-packet on the input and on the output, no handshake during
+     - ``+test=reset_input`` and ``+test=reset_output``: reset mid-packet on the input and on the output, no handshake during
        reset, and a beat offered in the first cycle after release
    * - DR-7
      - With the BIST select tied to 0 in ``func`` and to 1 in ``bist``, its own switch into
@@ -113,48 +113,48 @@ Findings
        reuses.
      - low
      - The description is held in registers (about 1,000 flops), counted in the area.
-     - ``+test=backpressure`` (see F-1 below), and the synthesis area in the run record
+     - ``+test=hold_description`` (see F-1 below), and the synthesis area in the run record
        (planned)
    * - L-2
      - An overflowing lane that wrote word 64 of its region would land in the other half's
        section.
      - low
      - The lane stops writing after word 63 and keeps consuming literals.
-     - ``+test=backpressure``: the overflow case also checks the neighbouring section
+     - ``+test=overflow``: the overflow case also checks the neighbouring section
    * - L-3
      - A configuration packet arriving during the build of N changed N's threshold.
      - low
      - Configuration is latched per section at its first beat.
-     - ``+test=review``: a configuration packet right behind a data packet
+     - ``+test=limits``: a configuration packet right behind a data packet
    * - L-4
      - Section limits that are not a multiple of 4 or are above 8,192, and empty packets.
      - low
      - The limit is clamped to 64 to 8,192 and rounded down to a multiple of 4, and an empty
        section is sent as the one header byte 0x00.
-     - ``+test=review``: one case of each
+     - ``+test=limits``: one case of each
    * - L-5
      - In ``shift`` a port with no delay on ``scan_clk`` is an unconstrained endpoint.
      - low
      - Every port has a delay on ``scan_clk`` in ``shift``.
-     - early sign-off run in every mode (planned)
+     - early sign-off run in every mode, in CI (``make early``)
    * - L-6
      - The plan left the value of ``bist_done`` and ``bist_fail`` after reset open.
      - low
      - Both are cleared by reset.
-     - ``+test=reset``
+     - ``+test=reset_input`` and ``+test=reset_output``
    * - L-7
      - The plan's core width of 232 um did not follow from its own 53% utilization.
      - low
      - 53% is the starting utilization of the synthesized cells plus macros, which gives about
        210 to 216 by 184 um.
-     - ``flow/floorplan.tcl``, and the floorplan check in CI (planned)
+     - ``flow/floorplan.tcl``, and the floorplan check in CI (``make check-floorplan``)
    * - L-8
      - With both buffers of a pair in the same orientation, one of them had its control pins
        away from the gap.
      - low
      - ``lit_buf1`` is placed R180 and ``str_buf1`` MX, so both pairs' control pins face the
        gap.
-     - the flow's macro placement script and the floorplan check in CI (planned)
+     - ``flow/macros.tcl`` and the floorplan check in CI (``make check-floorplan``)
    * - L-9
      - A bump array that is not centred on the die can leave pads partly outside it.
      - low
@@ -192,27 +192,31 @@ way.
      - Covered by
    * - F-1
      - The output stalls on section 0 while sections 1 and 2 are coded. The build of section
-       1 formed its tree description over the one of section 0, which had not been sent.
+       1 would form its tree description over the one of section 0, which has not been sent.
      - high
-     - fixed
-     - Description hand-off. The builder forms description N+1 only after the formatter has
-       taken description N, the next build waits until the weights have been read, and the
-       output waits for a finished description.
-     - ``+test=backpressure``: ``m_axis_tready`` low from section 0's first beat while sections
-       1 and 2 (full, coded, literals above 128) go ahead
+     - handled
+     - Description hand-off, built in from the first RTL. The builder forms description N+1
+       only after the formatter has taken description N, the next build waits until the
+       weights have been read, and the output waits for a finished description.
+     - ``+test=hold_description``: ``m_axis_tready`` low for 6,000 cycles from section 0's
+       first beat while sections 1 and 2 (full, coded, literals above 128) go ahead
    * - F-2
-     - Back-to-back full sections that overflow a stream hold their literal halves through the
-       output and come about every 3,030 cycles at ``SORT_WIDTH`` = 8, above the
+     - Back-to-back full sections that overflow a stream held their literal halves through
+       the output and came about every 3,000 cycles in simulation, above the
        specification's 2,600.
      - medium
-     - open
-     - Considered: release a raw section's literal half word by word as the formatter reads
-       it.
-     - listed here. A bench case that measures the period is planned
+     - fixed
+     - A raw section releases its literal half word by word as the formatter reads it. The
+       next landing section writes a word only after the formatter has read it, and stalls
+       behind the formatter under back-pressure. Overflowing full sections now come about
+       every 2,480 cycles.
+     - ``+test=overflow`` and ``+test=overflow_header``: overflowing and build-time raw
+       sections under long output stalls, checked byte for byte
    * - F-3
      - After a passing BIST run, a second start is taken while sections are still in flight.
-       Until the second run ends, ``bist_done`` and ``bist_fail`` show the first run's pass.
+       Until the second run ends, ``bist_done`` and ``bist_fail`` would show the first run's
+       pass.
      - medium
-     - fixed
+     - handled
      - The pins and every collar's fail flag clear when a BIST start packet is taken.
-     - ``+test=bist``: a failing run after a passing one, without reset
+     - ``+test=bist +workspace_stuck_ns=8000``: a failing run after a passing one, without reset

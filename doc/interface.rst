@@ -373,7 +373,7 @@ Where requests meet
      - any pattern of ``s_axis_tvalid`` gives the same packets
    * - stream overflow
      - the section is sent raw, byte for byte as any raw section. Back-to-back overflowing
-       full sections come about every 3,080 cycles, slower than coded ones
+       full sections come about every 2,480 cycles, like coded ones
    * - order
      - packets leave in the order of their sections. The BIST status packet takes the place
        of its start packet in that order

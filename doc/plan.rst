@@ -121,8 +121,8 @@ the points where a resource is taken and given back.
    * - literal half (two)
      - ``hle_input`` through the fetch write port
      - first beat of a section (``land_start``), which needs a free half
-     - raw section: last beat sent (``fmt_done``). RLE or empty: end of build. Compressed:
-       final choice after the encode
+     - raw section: word by word from the formatter's take, behind its raw reads. RLE or
+       empty: end of build. Compressed: final choice after the encode
    * - histograms
      - histogram lanes
      - first beat of a section
@@ -153,8 +153,9 @@ packet only when its description is finished (``desc_done``). A long stall on th
 therefore holds back the builder and then the input, and never lets a later section overwrite a
 description that has not been sent.
 
-Sections leave in the order they arrived. A raw section keeps its literal half until the
-formatter has read its last word, because the formatter sends the literals from there.
+Sections leave in the order they arrived. A raw section gives its literal half to the next
+landing section word by word, because the formatter sends the literals from there. The input
+writes a word of that half only after the formatter has read it.
 
 Table builder schedule
 ----------------------
@@ -257,14 +258,13 @@ cycles between the first output beats of consecutive full coded sections in stea
 input offered every cycle and ``m_axis_tready`` held high.
 
 A section that the builder turns raw skips the encode and costs little. A section whose stream
-overflows goes out raw after its encode, and it keeps its literal half through the output as
-well. Back to back, such sections come every
-
-   P_raw = (2,048 + B + 2,080 + 1,050) / 2
-
-cycles, 3,029 at B = 880 and 3,064 at B = 950. With the final choice and the first raw read
-added, we state this case as about 3,080 cycles per section. It is slower than the
-specification's 2,600 and is listed as open in the design review.
+overflows goes out raw after its encode. A section that goes out raw gives its literal half back
+word by word as the formatter reads it, so the next section but one can land in that half while
+the raw literals are still being sent. The input writes a word of that half only after the
+formatter has read it, and under back-pressure on ``m_axis`` it stalls behind the formatter's
+reads. Without this release an overflowing full section held its half through the output as
+well, and such sections came every (2,048 + B + 2,080 + 1,050) / 2 cycles, about 3,000 in
+simulation. With it they come about every 2,480 cycles, like coded ones.
 
 Section encoding
 ================
