@@ -31,7 +31,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=hold_description",
       "+test=bist",
-      "+test=bist +workspace_stuck_ns=8000",
+      "+test=bist +workspace_stuck_ns=8000 +buffer_stuck_ns=8000 +histogram_stuck_ns=8000 +code_table_stuck_ns=8000",
       "+test=bist_stalls +seed=4",
       "+test=reset_input",
       "+test=reset_output",

@@ -358,7 +358,8 @@ Where requests meet
        and sent normally, and the run starts only after the last of them has been sent
    * - BIST against later traffic
      - ``s_axis_tready`` stays low from the BIST start packet's last beat until the status
-       packet has been taken on ``m_axis`` and the histograms have been cleared. The input is
+       packet has been taken on ``m_axis``, and then for the 64-cycle histogram clear that
+       follows that transfer. The input is
        then taken up again with the configuration of the BIST start packet
    * - BIST result against a new start
      - the pins and every fail flag clear when the new start packet is taken, so a failing run

@@ -583,8 +583,10 @@ a reset, so the histograms are cleared after reset and after every BIST run befo
 
 The fakeram Liberty files are typical-only (clock to output 218 ps, setup and hold 50 ps), so
 sign-off derates them by 10%, and every figure that rests on them is an estimate. The kit has
-no usable simulation model of ``fakeram7_64x256`` and ``fakeregfile_64x64``, so the project
-keeps its own models of those two.
+no usable simulation model of ``fakeram7_64x256`` and ``fakeregfile_64x64``, and its models of
+the other two OR a write into the old word, so the project keeps its own models of all four
+macros. Each model can hold bit 0 of word 0 at 1 from a given simulation time (a plusarg per
+macro type), so that a bench run can make BIST fail on every memory.
 
 Clocks
 ======

@@ -7,12 +7,15 @@ odb = "build/flow/results/asap7/fecamp_hle/base/6_final.odb"
 gds = "build/flow/results/asap7/fecamp_hle/base/6_final.gds"
 
 # Simulation models written here: the kit ships only a stub of the workspace macro and a
-# regfile model with other ports than its LEF.
+# regfile model with other ports than its LEF. Each model can hold one bit stuck by a
+# plusarg, so that a bench run can make BIST fail on every macro type.
 [[macro]]
 name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -9,6 +9,12 @@ module tb_fecamp_hle;
   localparam longint WATCHDOG_IDLE = 40000;
   localparam longint WATCHDOG_TOTAL = 400000;
 
+  // Earliest rising edge that may see s_axis_tready high: the release at the second edge after
+  // rst_n rises, then the 64-cycle histogram clear. After a BIST the clear follows the status
+  // beat's transfer.
+  localparam int READY_AFTER_RESET = 66;
+  localparam int READY_AFTER_BIST = 64;
+
   // ports
   logic clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -56,14 +62,31 @@ module tb_fecamp_hle;
     .bist_fail(bist_fail)
   );
 
-  // clock
+  // clocks
   real period_ns = 1.0;
+  real scan_period_ns = 10.0;
+  real step_ns = 1.0;
+  bit core_clock_on = 1'b1;
+  bit scan_clock_on = 1'b0;
+  logic bench_clk;
+
+  // The bench follows whichever clock the design runs on.
+  assign bench_clk = test_mode ? scan_clk : clk;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    step_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (core_clock_on || clk) clk = ~clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("scan_period_ns=%f", scan_period_ns)) scan_period_ns = 10.0;
+    forever begin
+      #(scan_period_ns / 2.0);
+      if (scan_clock_on || scan_clk) scan_clk = ~scan_clk;
     end
   end
 
@@ -84,6 +107,7 @@ module tb_fecamp_hle;
   int hold_at_beat = -1;
   int packet_limit = 0;
   longint stuck_ns = 0;
+  logic [12:0] stuck_flags = '0;
   bit stuck_expected = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -129,6 +153,12 @@ module tb_fecamp_hle;
   bit bist_input_closed = 1'b0;
   int bist_status_count = 0;
 
+  // s_axis_tready release after reset or after a BIST status beat
+  bit ready_watch = 1'b0;
+  int ready_wait = 0;
+  int ready_minimum = 0;
+  string ready_event = "";
+
   function automatic int next_random(int range);
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -159,7 +189,7 @@ module tb_fecamp_hle;
   endfunction
 
   // monitor: handshakes, checks and the next offers
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     logic [37:0] in_beat;
     logic [73:0] expected;
     logic [63:0] byte_mask;
@@ -183,8 +213,22 @@ module tb_fecamp_hle;
       end
       previous_stalled = 1'b0;
       last_progress = cycle;
+      ready_watch = 1'b1;
+      ready_wait = 0;
+      ready_minimum = READY_AFTER_RESET;
+      ready_event = "reset";
     end else begin
       reset_low_edges = 0;
+
+      // input held closed for the histogram clear
+      ready_wait = ready_wait + 1;
+      if (ready_watch && s_axis_tready === 1'b1) begin
+        ready_watch = 1'b0;
+        $display("s_axis_tready high %0d cycles after the %s", ready_wait, ready_event);
+        if (checks_on && ready_wait < ready_minimum)
+          fail($sformatf("s_axis_tready high %0d cycles after the %s, before the histogram clear could end (%0d)",
+                         ready_wait, ready_event, ready_minimum));
+      end
 
       // input side
       if (s_axis_tvalid && s_axis_tready) begin
@@ -250,7 +294,7 @@ module tb_fecamp_hle;
           fail($sformatf("unexpected output beat %0d: tdata %h tkeep %h tlast %b tuser %b",
                          out_index, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser));
         expected = out_mem[out_index + 1];
-        if (stuck_expected && expected[73]) expected[63:0] = 64'h3000;
+        if (stuck_expected && expected[73]) expected[63:0] = {50'd0, 1'b1, stuck_flags};
         for (int i = 0; i < 8; i++) byte_mask[8 * i +: 8] = {8{expected[64 + i]}};
         if (m_axis_tkeep !== expected[71:64] || m_axis_tlast !== expected[72] ||
             m_axis_tuser !== expected[73] || (m_axis_tdata & byte_mask) !== (expected[63:0] & byte_mask))
@@ -265,7 +309,13 @@ module tb_fecamp_hle;
         if (expected[73]) bist_status_count = bist_status_count + 1;
         out_first = expected[72];
         packet_beat = expected[72] ? 0 : packet_beat + 1;
-        if (expected[73]) bist_input_closed = 1'b0;
+        if (expected[73]) begin
+          bist_input_closed = 1'b0;
+          ready_watch = 1'b1;
+          ready_wait = 0;
+          ready_minimum = READY_AFTER_BIST;
+          ready_event = "BIST status beat";
+        end
         out_index = out_index + 1;
         beats_since_hold = beats_since_hold + 1;
         last_progress = cycle;
@@ -307,7 +357,7 @@ module tb_fecamp_hle;
   end
 
   // drive on the falling edge, clear of the sampling edge
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     logic [37:0] beat;
     beat = in_mem[in_index + 1];
     s_axis_tvalid <= offer_in;
@@ -320,8 +370,8 @@ module tb_fecamp_hle;
 
   // case loading and sequencing, run at a quarter period past the rising edge
   task automatic quarter_after_edge();
-    @(posedge clk);
-    #(period_ns / 4.0);
+    @(posedge bench_clk);
+    #(step_ns / 4.0);
   endtask
 
   task automatic load_case(string name);
@@ -378,7 +428,7 @@ module tb_fecamp_hle;
   task automatic apply_reset(int low_cycles);
     quarter_after_edge();
     rst_n = 1'b0;
-    #(period_ns / 8.0);
+    #(step_ns / 8.0);
     if (checks_on && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail($sformatf("s_axis_tready %b m_axis_tvalid %b in the cycle rst_n fell", s_axis_tready, m_axis_tvalid));
     checks_on = 1'b1;
@@ -443,7 +493,7 @@ module tb_fecamp_hle;
     end
     $display("reset at input beat %0d, output beat %0d", in_index, out_index);
     rst_n = 1'b0;
-    #(period_ns / 8.0);
+    #(step_ns / 8.0);
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
       fail($sformatf("s_axis_tready %b m_axis_tvalid %b in the cycle rst_n fell", s_axis_tready, m_axis_tvalid));
     switch_after_reset(second);
@@ -462,7 +512,7 @@ module tb_fecamp_hle;
     end
     $display("reset at output beat %0d, input beat %0d", out_index, in_index);
     rst_n = 1'b0;
-    #(period_ns / 8.0);
+    #(step_ns / 8.0);
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
       fail($sformatf("s_axis_tready %b m_axis_tvalid %b in the cycle rst_n fell", s_axis_tready, m_axis_tvalid));
     switch_after_reset(second);
@@ -475,8 +525,8 @@ module tb_fecamp_hle;
     load_case(second);
     in_enable = 1'b1;
     offer_in = 1'b1;
-    @(negedge clk);
-    #(period_ns / 4.0);
+    @(negedge bench_clk);
+    #(step_ns / 4.0);
     if (s_axis_tvalid !== 1'b1) fail("first beat after reset not offered");
     release_reset();
     wait_case_done();
@@ -510,7 +560,7 @@ module tb_fecamp_hle;
     if (bist_status_count == 0) fail("no BIST status packet");
     if (bist_state != 3 || bist_expected_fail) fail("first BIST did not pass");
     if (stuck_ns > 0) begin
-      if ($time >= stuck_ns * 1ns) fail("first BIST ended after the stuck-at time; raise +workspace_stuck_ns");
+      if ($time >= stuck_ns * 1ns) fail("first BIST ended after the stuck-at time; raise the *_stuck_ns plusargs");
       while ($time < stuck_ns * 1ns + 10ns) begin
         quarter_after_edge();
         last_progress = cycle;
@@ -532,6 +582,23 @@ module tb_fecamp_hle;
     end
   endtask
 
+  // A fault plusarg names the memories that the second BIST must flag and the time that
+  // their models start to fail.
+  task automatic add_fault(logic [12:0] flags, longint at_ns);
+    stuck_flags = stuck_flags | flags;
+    if (at_ns > stuck_ns) stuck_ns = at_ns;
+  endtask
+
+  // Stop clk while it is low, then run the design and the bench on scan_clk
+  task automatic use_scan_clock();
+    @(negedge clk);
+    core_clock_on = 1'b0;
+    test_mode = 1'b1;
+    step_ns = scan_period_ns;
+    scan_clock_on = 1'b1;
+    $display("design clocked by scan_clk, period %0.3f ns", scan_period_ns);
+  endtask
+
   task automatic set_stalls(int in_pct, int out_pct, int every, int cycles);
     in_gap_pct = in_pct;
     out_gap_pct = out_pct;
@@ -543,11 +610,15 @@ module tb_fecamp_hle;
   initial begin
     string only_case;
     int seed;
+    longint fault_ns;
 
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9e37_79b9 ^ 32'(seed * 7919 + 1);
-    if (!$value$plusargs("workspace_stuck_ns=%d", stuck_ns)) stuck_ns = 0;
+    if ($value$plusargs("workspace_stuck_ns=%d", fault_ns)) add_fault(13'h1000, fault_ns);
+    if ($value$plusargs("buffer_stuck_ns=%d", fault_ns)) add_fault(13'h000f, fault_ns);
+    if ($value$plusargs("histogram_stuck_ns=%d", fault_ns)) add_fault(13'h00f0, fault_ns);
+    if ($value$plusargs("code_table_stuck_ns=%d", fault_ns)) add_fault(13'h0f00, fault_ns);
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
 
     rst_n = 1'b0;
@@ -606,6 +677,8 @@ module tb_fecamp_hle;
           play_case("dr3_no_description");
           play_case("rle");
           play_case("fse_above_128");
+          use_scan_clock();
+          play_case("dr4_lengths");
         end
         "sizes": begin
           play_case("dr2_sizes");
