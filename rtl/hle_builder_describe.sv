@@ -16,7 +16,12 @@ module hle_builder_describe (
   output logic        description_ok,
   output logic [7:0]  description_length,
   input  logic [3:0]  read_address,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        fse_read,
+  output logic        fse_write,
+  output logic [5:0]  fse_address,
+  output logic [5:0]  fse_entry,
+  input  logic [5:0]  fse_data
 );
 
   typedef enum logic [3:0] {
@@ -78,6 +83,8 @@ module hle_builder_describe (
   // weight statistics and normalized counts
   logic [11:0][7:0] weight_total;
   logic [11:0][6:0] norm;
+  logic [3:0] norm_index;
+  logic [6:0] norm_read;
   logic [3:0] value;
   logic [2:0] divide_step;
   logic [7:0] remainder;
@@ -142,8 +149,8 @@ module hle_builder_describe (
   always_comb begin
     logic [7:0] plain_code;
     count_limit = 8'(({threshold, 1'b0}) - 9'd1 - {1'b0, remaining});
-    remaining_after = remaining - {1'b0, norm[symbol]};
-    plain_code = {1'b0, norm[symbol]} + 8'd1;
+    remaining_after = remaining - {1'b0, norm_read};
+    plain_code = {1'b0, norm_read} + 8'd1;
     if (plain_code >= threshold) begin
       count_code = plain_code + count_limit;
       count_bits = {1'b0, table_bits};
@@ -164,7 +171,6 @@ module hle_builder_describe (
   end
 
   // FSE table
-  logic [63:0][5:0] state_table;
   logic [11:0][6:0] symbol_start;
   logic [11:0][6:0] cumulative;
   logic [6:0] spread_index;
@@ -205,9 +211,10 @@ module hle_builder_describe (
   logic [6:0] current_state;
   logic [2:0] bits_out;
   logic [5:0] next_lookup;
-  logic [6:0] next_state;
   logic       use_state2;
   logic [1:0] flush_step;
+  logic       state_pending;
+  logic       state_target;
 
   assign weight_position = 8'(count_n - 8'd1 - encode_step);
   assign pair_index = (phase == D_ENCODE) ? weight_position[7:1] : pair_counter[6:0];
@@ -215,8 +222,20 @@ module hle_builder_describe (
   assign use_state2 = encode_step[0] == count_n[0];
   assign current_state = use_state2 ? state2 : state1;
 
+  // one read port into the normalized counts
   always_comb begin
-    encode_norm = norm[encode_weight];
+    case (phase)
+      D_ADJUST: norm_index = best_value;
+      D_SPREAD: norm_index = value;
+      D_ENCODE: norm_index = encode_weight;
+      default: norm_index = symbol;
+    endcase
+  end
+
+  assign norm_read = norm[norm_index];
+
+  always_comb begin
+    encode_norm = norm_read;
     encode_start = symbol_start[encode_weight];
     max_bits_out = 3'd6;
     for (int b = 0; b < 6; b++) begin
@@ -231,8 +250,15 @@ module hle_builder_describe (
     end else begin
       next_lookup = 6'((current_state >> bits_out) + prepared_start - prepared_norm);
     end
-    next_state = {1'b1, state_table[next_lookup]};
   end
+
+  // The FSE state table lives in the workspace, one entry a word, since the builder leaves it
+  // idle while we run. A looked-up state arrives a cycle after the step, which is early enough
+  // because the two states alternate.
+  assign fse_write = (phase == D_STATES) && fill_index != 7'd0;
+  assign fse_read = (phase == D_ENCODE) && encode_stage == 2'd2 && writer_ready;
+  assign fse_address = fse_write ? cumulative[fill_symbol][5:0] : next_lookup;
+  assign fse_entry = fill_position;
 
   // bit writer inputs
   always_comb begin
@@ -248,7 +274,7 @@ module hle_builder_describe (
       end
       D_NCOUNT: begin
         if (symbol <= last_value && remaining > 8'd1) begin
-          if (previous_zero && norm[symbol] == 7'd0) begin
+          if (previous_zero && norm_read == 7'd0) begin
             append_valid = zero_run == 2'd2;
             append_value = 16'd3;
             append_bits = 5'd2;
@@ -274,7 +300,7 @@ module hle_builder_describe (
         end
       end
       D_FLUSH: begin
-        append_valid = flush_step != 2'd3;
+        append_valid = flush_step != 2'd3 && !state_pending;
         append_value = (flush_step == 2'd0) ? {10'd0, state2[5:0]}
                      : (flush_step == 2'd1) ? {10'd0, state1[5:0]} : 16'd1;
         append_bits = (flush_step == 2'd2) ? 5'd1 : 5'd6;
@@ -391,6 +417,26 @@ module hle_builder_describe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state_pending <= 1'b0;
+    end else begin
+      state_pending <= fse_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fse_read) begin
+      state_target <= use_state2;
+    end
+    if (state_pending && state_target) begin
+      state2 <= {1'b1, fse_data};
+    end
+    if (state_pending && !state_target) begin
+      state1 <= {1'b1, fse_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       phase <= D_IDLE;
       done <= 1'b0;
       description_ok <= 1'b0;
@@ -471,7 +517,7 @@ module hle_builder_describe (
           end
         end
         D_ADJUST: begin
-          norm[best_value] <= 7'(8'(norm[best_value]) + 8'd64 - norm_sum);
+          norm[best_value] <= 7'(8'(norm_read) + 8'd64 - norm_sum);
           fse_possible <= count_n >= 8'd2 && used_values >= 4'd2;
           if (count_n >= 8'd2 && used_values >= 4'd2) begin
             phase <= D_HEADER;
@@ -494,7 +540,7 @@ module hle_builder_describe (
           if (writer_ready) begin
             if (symbol > last_value || remaining <= 8'd1) begin
               phase <= D_NCOUNT_PAD;
-            end else if (previous_zero && norm[symbol] == 7'd0) begin
+            end else if (previous_zero && norm_read == 7'd0) begin
               zero_run <= (zero_run == 2'd2) ? 2'd0 : zero_run + 2'd1;
               symbol <= symbol + 4'd1;
             end else if (previous_zero) begin
@@ -518,7 +564,7 @@ module hle_builder_describe (
         end
         D_SPREAD: begin
           symbol_start[value] <= spread_index;
-          spread_index <= spread_index + norm[value];
+          spread_index <= spread_index + norm_read;
           value <= value + 4'd1;
           if (value == 4'd11) begin
             phase <= D_STATES;
@@ -529,7 +575,6 @@ module hle_builder_describe (
           if (fill_index == 7'd0) begin
             cumulative <= symbol_start;
           end else begin
-            state_table[cumulative[fill_symbol][5:0]] <= fill_position;
             cumulative[fill_symbol] <= cumulative[fill_symbol] + 7'd1;
           end
           fill_index <= fill_index + 7'd1;
@@ -550,11 +595,6 @@ module hle_builder_describe (
             prepared_min_state <= min_state_plus;
           end else begin
             if (writer_ready) begin
-              if (use_state2) begin
-                state2 <= next_state;
-              end else begin
-                state1 <= next_state;
-              end
               encode_stage <= 2'd0;
               encode_step <= encode_step + 8'd1;
               if (encode_step == count_n - 8'd1) begin
@@ -565,7 +605,7 @@ module hle_builder_describe (
           end
         end
         D_FLUSH: begin
-          if (writer_ready) begin
+          if (writer_ready && !state_pending) begin
             flush_step <= flush_step + 2'd1;
             if (flush_step == 2'd3) begin
               phase <= D_DECIDE;

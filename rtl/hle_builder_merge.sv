@@ -1,71 +1,72 @@
-// Bitonic merge of two sorted eight-key blocks in two cycles
+// Bitonic merge of two sorted eight-key blocks in two cycles.
+// Blocks come at most every other cycle, so the merge is folded onto two layers of eight
+// compare-exchange units: in the first cycle they split the blocks and clean at distance four,
+// in the second (finish asserted) they clean the registered halves at distance two and one.
 module hle_builder_merge (
   input  logic             clk,
+  input  logic             finish,
   input  logic [7:0][21:0] resident_keys,
   input  logic [7:0][21:0] block_keys,
   output logic [7:0][21:0] low_keys,
   output logic [7:0][21:0] high_keys
 );
 
-  logic [7:0][21:0] low_split;
-  logic [7:0][21:0] high_split;
-  logic [7:0][21:0] low_stage;
-  logic [7:0][21:0] high_stage;
-  logic [7:0][21:0] low_half;
-  logic [7:0][21:0] high_half;
+  logic [15:0][21:0] stage_keys;
+  logic [15:0][21:0] split_keys;
+  logic [15:0][21:0] third_keys;
+  logic [15:0][21:0] stage_next;
+  logic [15:0][21:0] sorted_keys;
 
-  // The block is taken in reverse order, so both halves come out bitonic.
+  // The block is taken in reverse order, so both halves of the split are bitonic.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (resident_keys[i] < block_keys[7 - i]) begin
-        low_split[i] = resident_keys[i];
-        high_split[i] = block_keys[7 - i];
+      int upper;
+      logic [21:0] a;
+      logic [21:0] b;
+      upper = (i / 4) * 8 + ((i % 4) / 2) * 4 + (i % 2);
+      a = finish ? stage_keys[upper] : resident_keys[i];
+      b = finish ? stage_keys[upper + 2] : block_keys[7 - i];
+      if (a > b) begin
+        split_keys[i] = b;
+        split_keys[i + 8] = a;
+        third_keys[upper] = b;
+        third_keys[upper + 2] = a;
       end else begin
-        low_split[i] = block_keys[7 - i];
-        high_split[i] = resident_keys[i];
+        split_keys[i] = a;
+        split_keys[i + 8] = b;
+        third_keys[upper] = a;
+        third_keys[upper + 2] = b;
       end
     end
-    low_half = low_split;
-    high_half = high_split;
-    for (int i = 0; i < 4; i++) begin
-      if (low_split[i] > low_split[i + 4]) begin
-        low_half[i] = low_split[i + 4];
-        low_half[i + 4] = low_split[i];
-      end
-      if (high_split[i] > high_split[i + 4]) begin
-        high_half[i] = high_split[i + 4];
-        high_half[i + 4] = high_split[i];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      int lower;
+      logic [21:0] a;
+      logic [21:0] b;
+      lower = (k / 4) * 8 + (k % 4);
+      a = finish ? third_keys[2 * k] : split_keys[lower];
+      b = finish ? third_keys[2 * k + 1] : split_keys[lower + 4];
+      if (a > b) begin
+        stage_next[lower] = b;
+        stage_next[lower + 4] = a;
+        sorted_keys[2 * k] = b;
+        sorted_keys[2 * k + 1] = a;
+      end else begin
+        stage_next[lower] = a;
+        stage_next[lower + 4] = b;
+        sorted_keys[2 * k] = a;
+        sorted_keys[2 * k + 1] = b;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    low_stage <= low_half;
-    high_stage <= high_half;
+    stage_keys <= stage_next;
   end
 
-  // Half cleaners at distance two and one
-  function automatic logic [7:0][21:0] finish_bitonic(input logic [7:0][21:0] keys);
-    logic [7:0][21:0] quarter;
-    logic [7:0][21:0] sorted;
-    quarter = keys;
-    for (int i = 0; i < 8; i++) begin
-      if ((i % 4) < 2 && keys[i] > keys[i + 2]) begin
-        quarter[i] = keys[i + 2];
-        quarter[i + 2] = keys[i];
-      end
-    end
-    sorted = quarter;
-    for (int i = 0; i < 8; i += 2) begin
-      if (quarter[i] > quarter[i + 1]) begin
-        sorted[i] = quarter[i + 1];
-        sorted[i + 1] = quarter[i];
-      end
-    end
-    return sorted;
-  endfunction
-
-  assign low_keys = finish_bitonic(low_stage);
-  assign high_keys = finish_bitonic(high_stage);
+  assign low_keys = sorted_keys[7:0];
+  assign high_keys = sorted_keys[15:8];
 
 endmodule

@@ -1,15 +1,14 @@
 // Table builder: turns the four lane histograms into the section's Huffman code.
-// We sort the counts into eight-entry runs as they arrive, merge pairs of runs on the way into
-// the workspace, and finish the sort with four merge passes. The tree is built with two queues
-// (internal nodes spill to the workspace), the depth histogram is recovered by walking the merges
-// from the root down, limited to 11 bits, and lengths are handed out from the least frequent
-// leaf. Canonical codes go to the code tables, and hle_builder_describe then forms the weight
-// description while the lanes encode. The merger takes eight keys a step at every SORT_WIDTH,
-// because the workspace port, not the merger, sets the pass time.
+// We sort the counts into runs as they arrive, merge pairs of runs on the way into the workspace,
+// and finish the sort with merge passes. At SORT_WIDTH 8 the runs hold eight counts (three passes
+// are written back); below 8 they hold four and the sorter is smaller, at the cost of one more
+// pass. The last pass is not written back but merged again into the tree construction and into
+// the length assignment. The tree is built with two queues (internal nodes spill to the
+// workspace), the depth histogram is recovered by walking the merges from the root down, limited
+// to 11 bits, and lengths are handed out from the least frequent leaf. Canonical codes go to the
+// code tables, and hle_builder_describe then forms the weight description while the lanes encode.
 module hle_table_builder #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int SORT_WIDTH = 8
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -43,6 +42,10 @@ module hle_table_builder #(
 );
 
   localparam int DEPTHS = 20;
+  localparam int RUN_LENGTH = (SORT_WIDTH >= 8) ? 8 : 4;
+  localparam logic [5:0] LAST_RUN = (RUN_LENGTH == 8) ? 6'd31 : 6'd63;
+  localparam logic [2:0] FIRST_PASS = (RUN_LENGTH == 8) ? 3'd2 : 3'd1;
+  localparam logic [5:0] FIRST_OUT = (RUN_LENGTH == 8) ? 6'd0 : 6'd32;
 
   localparam logic [1:0] KIND_CODED = 2'd0;
   localparam logic [1:0] KIND_RAW = 2'd1;
@@ -80,7 +83,8 @@ module hle_table_builder #(
   // workspace port, driven by the active phase
   logic        read_issue;
   logic [5:0]  read_address;
-  logic [2:0]  read_tag;
+  // read tags: {merge block, last, first, from run B}, or 2 node word, 3 depth word
+  logic [3:0]  read_tag;
   logic        write_issue;
   logic [5:0]  write_address;
   logic [255:0] write_data;
@@ -99,12 +103,10 @@ module hle_table_builder #(
   logic       sum_valid;
   logic [5:0] sum_index;
   logic [3:0][13:0] sum_count;
-  logic [3:0][21:0] half_keys;
-  logic       sorter_in_valid;
-  logic [7:0][21:0] sorter_in_keys;
+  logic [3:0][21:0] sorter_in_keys;
   logic       sorter_out_valid;
   logic [7:0][21:0] sorter_out_keys;
-  logic [4:0] run_count;
+  logic [5:0] run_count;
   logic [2:0] present_in_word;
 
   assign collect_word = &collect_valid;
@@ -151,28 +153,19 @@ module hle_table_builder #(
     end
   end
 
-  // pair two words into one run of eight
-  always_ff @(posedge clk) begin
-    if (sum_valid && !sum_index[0]) begin
-      for (int k = 0; k < 4; k++) begin
-        half_keys[k] <= {sum_count[k], sum_index, 2'(k)};
-      end
-    end
-  end
-
   always_comb begin
-    sorter_in_valid = sum_valid & sum_index[0];
     for (int k = 0; k < 4; k++) begin
-      sorter_in_keys[k] = half_keys[k];
-      sorter_in_keys[k + 4] = {sum_count[k], sum_index, 2'(k)};
+      sorter_in_keys[k] = {sum_count[k], sum_index, 2'(k)};
     end
   end
 
-  hle_builder_run_sort u_run_sort (
+  hle_builder_run_sort #(
+    .RUN_LENGTH (RUN_LENGTH)
+  ) u_run_sort (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (sorter_in_valid),
-    .in_keys   (sorter_in_keys),
+    .in_valid  (sum_valid),
+    .word_keys (sorter_in_keys),
     .out_valid (sorter_out_valid),
     .out_keys  (sorter_out_keys)
   );
@@ -196,10 +189,10 @@ module hle_table_builder #(
 
   // read return: SRAM output, then one register stage
   logic        return_valid;
-  logic [2:0]  return_tag;
+  logic [3:0]  return_tag;
   logic [4:0]  return_address;
   logic        word_valid;
-  logic [2:0]  word_tag;
+  logic [3:0]  word_tag;
   logic [4:0]  word_index;
   logic [7:0][21:0] word_keys;
 
@@ -217,7 +210,8 @@ module hle_table_builder #(
     return_tag <= read_tag;
     return_address <= read_address[4:0];
     if (sorter_out_valid) begin
-      word_tag <= {run_count[0], ~run_count[0], 1'b0};
+      // Four-key runs are padded, so the high half of their pair merge holds no key.
+      word_tag <= {1'b1, run_count[0] && RUN_LENGTH == 8, ~run_count[0], 1'b0};
       word_keys <= sorter_out_keys;
     end else if (return_valid) begin
       word_tag <= return_tag;
@@ -253,22 +247,30 @@ module hle_table_builder #(
   logic [7:0][21:0] merge_high;
   logic        stage_valid;
   logic        stage_last;
-  logic [7:0][21:0] out_low;
-  logic [7:0][21:0] out_high;
-  logic        out_low_valid;
-  logic        out_high_valid;
+  logic [1:0][7:0][21:0] out_words;
+  logic [1:0]  out_filled;
+  logic        out_pop;
+  logic [1:0]  out_after_pop;
+  logic        stream_active;
+  logic        stream_read;
+  logic        port_taken;
+  logic [1:0]  stream_cost;
+  logic [1:0]  stream_pending;
+  logic        merge_empty;
+  logic        merge_block;
+  logic        list_deliver;
   logic [5:0]  out_count;
   logic        merge_write;
   logic        merge_running;
   logic        runs_finished;
   logic        collect_drained;
-  logic        pass_idle;
 
   assign run_words = 5'd1 << (pass - 3'd1);
   assign source_bank = ~pass[0];
 
-  assign effective_last_a = (word_valid && !word_tag[0]) ? word_keys[7] : last_a;
-  assign effective_last_b = (word_valid && word_tag[0]) ? word_keys[7] : last_b;
+  assign merge_block = word_valid && word_tag[3];
+  assign effective_last_a = (merge_block && !word_tag[0]) ? word_keys[7] : last_a;
+  assign effective_last_b = (merge_block && word_tag[0]) ? word_keys[7] : last_b;
 
   // The next block comes from the run whose last fetched block ends lower. Merged against the
   // eight resident keys, every step then emits the eight smallest keys not yet written.
@@ -283,61 +285,74 @@ module hle_table_builder #(
     read_offset = pick_b ? 5'(run_words + read_b) : read_a;
   end
 
-  assign merge_read = (state == S_MERGE) && !reads_finished && !read_phase;
+  // The last pass is never written back: it is merged again for the tree and for the length
+  // assignment, and its words go straight into the sorted list window. A read is only issued
+  // when the output queue has room for every word it will produce.
+  assign stream_active = state == S_TREE || state == S_ASSIGN;
+  assign stream_cost = merge_first ? 2'd0 : (merge_last ? 2'd2 : 2'd1);
+  assign stream_read = stream_active && !reads_finished && !read_phase && !port_taken
+                       && 3'(stream_pending) + 3'(stream_cost) <= 3'd2;
+  assign merge_read = ((state == S_MERGE) && !reads_finished && !read_phase && pass != 3'd5)
+                      || stream_read;
   assign merge_running = state == S_MERGE || state == S_COLLECT;
-  assign merge_write = merge_running && !merge_read && (out_low_valid || out_high_valid);
-  assign collect_drained = runs_finished && !word_valid && !stage_valid && !out_low_valid && !out_high_valid;
-  assign pass_idle = reads_finished && !return_valid && !word_valid && !stage_valid
-                     && !out_low_valid && !out_high_valid;
+  assign merge_write = merge_running && !merge_read && out_filled != 2'd0;
+  assign merge_empty = !return_valid && !word_valid && !stage_valid && out_filled == 2'd0;
+  assign collect_drained = runs_finished && merge_empty;
 
   hle_builder_merge u_merge (
     .clk           (clk),
+    .finish        (stage_valid),
     .resident_keys (resident_keys),
     .block_keys    (word_keys),
     .low_keys      (merge_low),
     .high_keys     (merge_high)
   );
 
+  assign out_pop = merge_write || list_deliver;
+  assign out_after_pop = out_filled - {1'b0, out_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      out_low_valid <= 1'b0;
-      out_high_valid <= 1'b0;
+      out_filled <= '0;
     end else begin
-      stage_valid <= merge_running && word_valid && !word_tag[1];
-      if (merge_write) begin
-        if (out_low_valid) begin
-          out_low_valid <= 1'b0;
-        end else begin
-          out_high_valid <= 1'b0;
-        end
-      end
-      if (stage_valid) begin
-        out_low_valid <= 1'b1;
-        if (stage_last) begin
-          out_high_valid <= 1'b1;
-        end
-      end
+      stage_valid <= merge_block && !word_tag[1];
+      out_filled <= out_after_pop + (stage_valid ? (stage_last ? 2'd2 : 2'd1) : 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stream_active) begin
+      stream_pending <= '0;
+    end else begin
+      stream_pending <= stream_pending + (stream_read ? stream_cost : 2'd0) - {1'b0, list_deliver};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_last <= word_tag[2];
-    if (merge_running && word_valid) begin
+    if (merge_block) begin
       if (word_tag[0]) begin
         last_b <= word_keys[7];
       end else begin
         last_a <= word_keys[7];
       end
-      if (word_tag[1]) begin
-        resident_keys <= word_keys;
-      end
+    end
+
+    // A new run pair's first block wins over the finished merge's high half.
+    if (merge_block && word_tag[1]) begin
+      resident_keys <= word_keys;
+    end else if (stage_valid) begin
+      resident_keys <= merge_high;
+    end
+
+    if (out_pop) begin
+      out_words[0] <= out_words[1];
     end
     if (stage_valid) begin
-      resident_keys <= merge_high;
-      out_low <= merge_low;
+      out_words[out_after_pop[0]] <= merge_low;
       if (stage_last) begin
-        out_high <= merge_high;
+        out_words[1] <= merge_high;
       end
     end
   end
@@ -350,7 +365,6 @@ module hle_table_builder #(
   logic [5:0]  list_word;
   logic [7:0][21:0] list_window0;
   logic [7:0][21:0] list_window1;
-  logic [1:0]  list_asked;
   logic        list_valid0;
   logic        list_valid1;
   logic [21:0] list_key0;
@@ -358,10 +372,10 @@ module hle_table_builder #(
   logic        list_ok1;
   logic [1:0]  list_advance;
   logic        list_shift;
-  logic [5:0]  list_word_next;
-  logic        list_request;
-  logic [4:0]  list_request_word;
-  logic        list_issue;
+  logic        list_discard;
+  logic        list_free0;
+  logic        list_free1;
+  logic [5:0]  list_emitted;
   logic        assign_step;
   logic        assign_pair;
   logic [8:0]  leaves_left;
@@ -406,58 +420,68 @@ module hle_table_builder #(
   logic        head_request;
   logic [4:0]  head_request_word;
   logic        tree_spill;
-  logic        tree_leaf_read;
   logic        tree_head_read;
 
   assign leaves_left = 9'd256 - list_position;
   assign head_word = head[7:3];
   assign tail_word = tail[7:3];
-  assign queued = tail - head;
-
-  always_comb begin
-    list_key0 = list_window0[list_position[2:0]];
-    if (list_position[2:0] == 3'd7) begin
-      list_key1 = list_window1[0];
-      list_ok1 = list_valid1;
-    end else begin
-      list_key1 = list_window0[list_position[2:0] + 3'd1];
-      list_ok1 = list_valid0;
-    end
-  end
 
   // The tree step works on registered fronts: the next two leaves and the next two internal
   // nodes. Four candidates of each are read from the windows by the current pointers, and the
-  // step only picks among them, with a bypass for the node it creates.
+  // step only picks among them, with a bypass for the node it creates. The candidates lie at
+  // offsets 0 to 3 from the pointer in a pair of words, so each one is an eight-way choice.
+  logic [15:0][21:0] list_pair;
+  logic [3:0][21:0] list_candidate;
+  logic [3:0]       list_candidate_ok;
   logic [3:0][13:0] leaf_candidate;
   logic [3:0]       leaf_candidate_ok;
+  logic             node_low_in_ring;
+  logic             node_high_in_ring;
+  logic [15:0][13:0] node_pair;
   logic [3:0][13:0] node_candidate;
   logic [3:0]       node_candidate_ok;
 
+  assign list_pair = {list_window1, list_window0};
+  assign node_low_in_ring = 6'(head_word) + 6'd1 >= 6'(tail_word);
+  assign node_high_in_ring = 6'(head_word) + 6'd2 >= 6'(tail_word);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      node_pair[i] = node_low_in_ring ? ring[head_word[0]][i][13:0] : head_window0[i][13:0];
+      node_pair[i + 8] = node_high_in_ring ? ring[~head_word[0]][i][13:0] : head_window1[i][13:0];
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [3:0] slot;
-      logic [7:0] entry;
-      slot = {1'b0, list_position[2:0]} + 4'(k);
-      if (slot[3]) begin
-        leaf_candidate[k] = list_window1[slot[2:0]][21:8];
-        leaf_candidate_ok[k] = list_valid1;
-      end else begin
-        leaf_candidate[k] = list_window0[slot[2:0]][21:8];
-        leaf_candidate_ok[k] = list_valid0;
+      logic list_high;
+      logic node_high;
+      list_candidate[k] = '0;
+      node_candidate[k] = '0;
+      for (int offset = 0; offset < 8; offset++) begin
+        if (list_position[2:0] == 3'(offset)) begin
+          list_candidate[k] = list_pair[offset + k];
+        end
+        if (head[2:0] == 3'(offset)) begin
+          node_candidate[k] = node_pair[offset + k];
+        end
       end
-      entry = head + 8'(k);
-      if (6'(entry[7:3]) + 6'd1 >= 6'(tail_word)) begin
-        node_candidate[k] = ring[entry[3]][entry[2:0]][13:0];
+      list_high = {1'b0, list_position[2:0]} + 4'(k) >= 4'd8;
+      node_high = {1'b0, head[2:0]} + 4'(k) >= 4'd8;
+      list_candidate_ok[k] = list_high ? list_valid1 : list_valid0;
+      leaf_candidate[k] = list_candidate[k][21:8];
+      leaf_candidate_ok[k] = list_candidate_ok[k];
+      if (node_high ? node_high_in_ring : node_low_in_ring) begin
         node_candidate_ok[k] = 9'(head) + 9'(k) < 9'(tail);
-      end else if (entry[7:3] == head_word) begin
-        node_candidate[k] = head_window0[entry[2:0]][13:0];
-        node_candidate_ok[k] = head_valid0;
       end else begin
-        node_candidate[k] = head_window1[entry[2:0]][13:0];
-        node_candidate_ok[k] = head_valid1;
+        node_candidate_ok[k] = node_high ? head_valid1 : head_valid0;
       end
     end
   end
+
+  assign list_key0 = list_candidate[0];
+  assign list_key1 = list_candidate[1];
+  assign list_ok1 = list_candidate_ok[1];
 
   always_ff @(posedge clk) begin
     if (state != S_TREE) begin
@@ -470,14 +494,14 @@ module hle_table_builder #(
       leaf1 <= leaf_candidate[step_leaves + 2'd1];
       leaf0_ok <= leaf_candidate_ok[step_leaves];
       leaf1_ok <= leaf_candidate_ok[step_leaves + 2'd1];
-      if (tree_step && 9'(head) + 9'(node_children) == 9'(tail)) begin
+      if (tree_step && queued == 8'(node_children)) begin
         node0 <= merged_weight;
         node0_ok <= 1'b1;
       end else begin
         node0 <= node_candidate[step_nodes];
         node0_ok <= node_candidate_ok[step_nodes];
       end
-      if (tree_step && 9'(head) + 9'(node_children) + 9'd1 == 9'(tail)) begin
+      if (tree_step && queued == 8'(node_children) + 8'd1) begin
         node1 <= merged_weight;
         node1_ok <= 1'b1;
       end else begin
@@ -494,7 +518,16 @@ module hle_table_builder #(
   end
 
   // One merge a cycle, leaf first on equal weight. Only three sums are possible, so they are
-  // formed beside the comparisons rather than after them.
+  // formed beside the comparisons rather than after them. The sum is picked by AND-OR rather
+  // than a mux, so that synthesis does not share one adder behind the comparison.
+  logic [13:0] sum_leaves;
+  logic [13:0] sum_mixed;
+  logic [13:0] sum_nodes;
+
+  assign sum_leaves = leaf0 + leaf1;
+  assign sum_mixed = leaf0 + node0;
+  assign sum_nodes = node0 + node1;
+
   always_comb begin
     first_leaf = (leaves_left != 9'd0) && (queued == 8'd0 || leaf0 <= node0);
     if (first_leaf) begin
@@ -502,13 +535,9 @@ module hle_table_builder #(
     end else begin
       second_leaf = (leaves_left != 9'd0) && (queued < 8'd2 || leaf0 <= node1);
     end
-    if (first_leaf && second_leaf) begin
-      merged_weight = leaf0 + leaf1;
-    end else if (first_leaf || second_leaf) begin
-      merged_weight = leaf0 + node0;
-    end else begin
-      merged_weight = node0 + node1;
-    end
+    merged_weight = ({14{first_leaf && second_leaf}} & sum_leaves)
+                    | ({14{first_leaf != second_leaf}} & sum_mixed)
+                    | ({14{!first_leaf && !second_leaf}} & sum_nodes);
     node_children = 2'(!first_leaf) + 2'(!second_leaf);
     leaf_children = 2'(first_leaf) + 2'(second_leaf);
   end
@@ -519,30 +548,25 @@ module hle_table_builder #(
   assign list_advance = tree_step ? leaf_children
                         : assign_step ? (assign_pair ? 2'd2 : 2'd1) : 2'd0;
   assign list_shift = {1'b0, list_position[2:0]} + {2'b0, list_advance} >= 4'd8;
-  assign list_word_next = list_shift ? list_word + 6'd1 : list_word;
   assign head_shift = tree_step && ({1'b0, head[2:0]} + {2'b0, node_children} >= 4'd8);
   assign head_word_next = head_shift ? head_word + 5'd1 : head_word;
 
-  // Two-word windows with a read in flight for each word. Complete node words are fetched
-  // while they are still in the ring, so the head never waits for them.
-  logic       list_request_slot;
+  // Two-word windows. The list window takes the last merge pass's words in order and drops
+  // those below the first present literal. Complete node words are fetched while they are
+  // still in the ring, so the head never waits for them.
   logic       head_request_slot;
-  logic [1:0] list_present;
   logic [1:0] head_present;
 
-  assign list_present = {list_valid1, list_valid0} | list_asked;
   assign head_present = {head_valid1, head_valid0} | head_asked;
+  // The take decision uses registered state only; a shift in the same cycle just steers the
+  // word into the front slot.
+  assign list_free0 = !list_valid0;
+  assign list_free1 = !list_valid1;
+  assign list_discard = list_emitted < list_word;
+  assign list_deliver = stream_active && out_filled != 2'd0
+                        && (list_discard || list_free0 || list_free1);
 
   always_comb begin
-    list_request = 1'b0;
-    list_request_slot = 1'b0;
-    for (int k = 1; k >= 0; k--) begin
-      if (!list_present[k] && list_word + 6'(k) < 6'd32) begin
-        list_request = 1'b1;
-        list_request_slot = 1'(k);
-      end
-    end
-    list_request_word = 5'(list_word + {5'd0, list_request_slot});
     head_request = 1'b0;
     head_request_slot = 1'b0;
     for (int k = 1; k >= 0; k--) begin
@@ -556,9 +580,8 @@ module hle_table_builder #(
   end
 
   assign tree_spill = (state == S_TREE || state == S_TREE_FLUSH) && spill_pending;
-  assign tree_leaf_read = (state == S_TREE) && !spill_pending && list_request;
-  assign tree_head_read = (state == S_TREE) && !spill_pending && !list_request && head_request;
-  assign list_issue = tree_leaf_read || (state == S_ASSIGN && list_request);
+  assign tree_head_read = (state == S_TREE) && !spill_pending && head_request;
+  assign port_taken = tree_spill || tree_head_read;
 
   always_ff @(posedge clk) begin
     if (state == S_MERGE || state == S_LIMIT) begin
@@ -566,33 +589,25 @@ module hle_table_builder #(
       list_word <= (state == S_MERGE) ? 6'(zero_entries[8:3]) : 6'd0;
       list_valid0 <= 1'b0;
       list_valid1 <= 1'b0;
-      list_asked <= '0;
+      list_emitted <= '0;
     end else begin
-      logic [1:0] asked;
-      asked = list_asked;
-      if (list_issue) begin
-        asked[list_request_slot] = 1'b1;
-      end
       list_position <= list_position + {7'b0, list_advance};
       if (list_shift) begin
         list_window0 <= list_window1;
         list_valid0 <= list_valid1;
         list_valid1 <= 1'b0;
-        asked = {1'b0, asked[1]};
         list_word <= list_word + 6'd1;
       end
-      if ((state == S_TREE || state == S_ASSIGN) && word_valid && word_tag == 3'd1) begin
-        if ({1'b0, word_index} == list_word_next) begin
+      if (list_deliver) begin
+        list_emitted <= list_emitted + 6'd1;
+        if (!list_discard && (list_free0 || list_shift)) begin
           list_valid0 <= 1'b1;
-          list_window0 <= word_keys;
-          asked[0] = 1'b0;
-        end else if ({1'b0, word_index} == list_word_next + 6'd1) begin
+          list_window0 <= out_words[0];
+        end else if (!list_discard) begin
           list_valid1 <= 1'b1;
-          list_window1 <= word_keys;
-          asked[1] = 1'b0;
+          list_window1 <= out_words[0];
         end
       end
-      list_asked <= asked;
     end
   end
 
@@ -600,6 +615,7 @@ module hle_table_builder #(
     if (state == S_MERGE) begin
       tail <= '0;
       head <= '0;
+      queued <= '0;
       head_valid0 <= 1'b0;
       head_valid1 <= 1'b0;
       head_asked <= '0;
@@ -611,6 +627,7 @@ module hle_table_builder #(
       if (tree_step) begin
         head <= head + {6'b0, node_children};
         tail <= tail + 8'd1;
+        queued <= queued + 8'd1 - {6'b0, node_children};
         merges <= merges + 8'd1;
         ring[tail[3]][tail[2:0]] <= {node_children, merged_weight};
       end
@@ -641,7 +658,7 @@ module hle_table_builder #(
           head_valid1 <= 1'b0;
           asked = {1'b0, asked[1]};
         end
-        if (state == S_TREE && word_valid && word_tag == 3'd2) begin
+        if (state == S_TREE && word_valid && word_tag == 4'd2) begin
           for (int k = 0; k < 2; k++) begin
             if (word_index == head_word_next + 5'(k)) begin
               asked[k] = 1'b0;
@@ -779,47 +796,61 @@ module hle_table_builder #(
   logic [7:0]  limit_batch;
   logic [7:0]  batch_found;
   logic [DEPTHS-1:0][9:0] limit_delta;
+  logic [DEPTHS-1:0][8:0] count_delta;
+  logic [8:0]  count_read_a;
+  logic [8:0]  count_read_b;
+  logic [8:0]  count_read_c;
+
+  // one adder per depth, shared by the depth walk and the limit
+  always_comb begin
+    for (int d = 0; d < DEPTHS; d++) begin
+      count_delta[d] = (state == S_DEPTH) ? {5'b0, depth_delta[d]} : limit_delta[d][8:0];
+    end
+  end
 
   always_comb begin
     logic [7:0] pairs_left;
     logic [7:0] pairs_cap;
     logic [4:0] span;
-    pairs_left = depth_count[limit_level][8:1];
+    pairs_left = count_read_a[8:1];
     span = limit_level - limit_found - 5'd1;
     pairs_cap = (span == 5'd1) ? pairs_left : pairs_left >> span;
-    batch_found = (9'(pairs_cap) < depth_count[limit_found]) ? pairs_cap : depth_count[limit_found][7:0];
+    batch_found = (9'(pairs_cap) < count_read_b) ? pairs_cap : count_read_b[7:0];
   end
 
+  // The target is at least two levels above the limited level, so the four places never
+  // overlap, except that the level below the limited one may also be the one above the target.
   always_comb begin
     logic [9:0] expanded;
     logic [9:0] steps;
+    logic [9:0] level_delta;
+    logic [9:0] below_delta;
+    logic [9:0] target_delta;
+    logic [9:0] above_target_delta;
     expanded = 10'({2'b0, limit_batch} << limit_span);
     steps = expanded - {2'b0, limit_batch};
+    if (limit_batch == 8'd0) begin
+      level_delta = 10'h3FE;
+      below_delta = (limit_target + 5'd2 == limit_level) ? 10'd3 : 10'd1;
+      target_delta = 10'h3FF;
+      above_target_delta = 10'd2;
+    end else begin
+      level_delta = 10'd0 - {steps[8:0], 1'b0};
+      below_delta = steps + expanded;
+      target_delta = 10'd0 - {2'b0, limit_batch};
+      above_target_delta = 10'd0;
+    end
     for (int d = 0; d < DEPTHS; d++) begin
-      limit_delta[d] = 10'd0;
-      if (limit_batch == 8'd0) begin
-        if (5'(d) == limit_level) begin
-          limit_delta[d] = 10'h3FE;
-        end
-        if (5'(d) + 5'd1 == limit_level) begin
-          limit_delta[d] = limit_delta[d] + 10'd1;
-        end
-        if (5'(d) == limit_target + 5'd1) begin
-          limit_delta[d] = limit_delta[d] + 10'd2;
-        end
-        if (5'(d) == limit_target) begin
-          limit_delta[d] = 10'h3FF;
-        end
+      if (5'(d) == limit_target) begin
+        limit_delta[d] = target_delta;
+      end else if (5'(d) == limit_level) begin
+        limit_delta[d] = level_delta;
+      end else if (5'(d) + 5'd1 == limit_level) begin
+        limit_delta[d] = below_delta;
+      end else if (5'(d) == limit_target + 5'd1) begin
+        limit_delta[d] = above_target_delta;
       end else begin
-        if (5'(d) == limit_level) begin
-          limit_delta[d] = 10'd0 - {steps[8:0], 1'b0};
-        end
-        if (5'(d) + 5'd1 == limit_level) begin
-          limit_delta[d] = steps + expanded;
-        end
-        if (5'(d) == limit_target) begin
-          limit_delta[d] = 10'd0 - {2'b0, limit_batch};
-        end
+        limit_delta[d] = 10'd0;
       end
     end
   end
@@ -843,6 +874,7 @@ module hle_table_builder #(
   logic [3:0]  current_length;
   logic [8:0]  length_left;
   logic [11:1][3:0] lower_length;
+  logic [3:0]  assign_level;
   logic [21:0] assign_key_second;
   logic        first_absent;
   logic        second_absent;
@@ -871,29 +903,34 @@ module hle_table_builder #(
   assign first_absent = list_position < zero_entries;
   assign second_absent = list_position + 9'd1 < zero_entries;
 
+  // level of the second leaf
   always_comb begin
-    logic [3:0] second_level;
+    if (first_absent || length_left >= 9'd2 || !assign_pair) begin
+      assign_level = current_length;
+    end else begin
+      assign_level = lower_length[current_length];
+    end
+  end
+
+  always_comb begin
     logic [8:0] second_left;
     length_first = current_length;
     if (first_absent) begin
       length_first = 4'd0;
       length_second = second_absent ? 4'd0 : current_length;
-      second_level = current_length;
       second_left = second_absent ? length_left : length_left - 9'd1;
     end else if (length_left >= 9'd2 || !assign_pair) begin
       length_second = current_length;
-      second_level = current_length;
       second_left = length_left - (assign_pair ? 9'd2 : 9'd1);
     end else begin
-      length_second = lower_length[current_length];
-      second_level = lower_length[current_length];
-      second_left = depth_count[lower_length[current_length]] - 9'd1;
+      length_second = assign_level;
+      second_left = count_read_c - 9'd1;
     end
     if (second_left == 9'd0 && !second_absent) begin
-      length_after = lower_length[second_level];
-      left_after = depth_count[lower_length[second_level]];
+      length_after = lower_length[assign_level];
+      left_after = count_read_b;
     end else begin
-      length_after = second_level;
+      length_after = assign_level;
       left_after = second_left;
     end
   end
@@ -951,6 +988,20 @@ module hle_table_builder #(
 
   logic [11:1][10:0] next_code;
   logic [3:0]  canon_length;
+
+  // Two read ports into the depth histogram are shared between the limit (S_LIMIT) and the
+  // length assignment with the canonical start codes. An index from a priority encoder only
+  // shares a port whose read goes straight into a register.
+  logic [4:0]  count_index_a;
+  logic [4:0]  count_index_b;
+  logic [4:0]  count_index_c;
+
+  assign count_index_a = (state == S_LIMIT) ? limit_level : 5'(canon_length);
+  assign count_index_b = (state == S_LIMIT) ? limit_found : 5'(lower_length[assign_level]);
+  assign count_index_c = 5'(lower_length[current_length]);
+  assign count_read_a = depth_count[count_index_a];
+  assign count_read_b = depth_count[count_index_b];
+  assign count_read_c = depth_count[count_index_c];
   logic [2:0]  choice_step;
   logic [14:0] stream_bound;
   logic [7:0]  tree_bound;
@@ -988,6 +1039,10 @@ module hle_table_builder #(
 
   logic describe_start;
   logic describe_done;
+  logic fse_read;
+  logic fse_write;
+  logic [5:0] fse_address;
+  logic [5:0] fse_entry;
 
   hle_builder_describe u_describe (
     .clk               (clk),
@@ -1003,7 +1058,12 @@ module hle_table_builder #(
     .description_ok    (desc_ok),
     .description_length(desc_length),
     .read_address      (desc_read_address),
-    .read_data         (desc_read_data)
+    .read_data         (desc_read_data),
+    .fse_read          (fse_read),
+    .fse_write         (fse_write),
+    .fse_address       (fse_address),
+    .fse_entry         (fse_entry),
+    .fse_data          (ws_rdata[5:0])
   );
 
   assign describe_start = (state == S_DESC_WAIT) && desc_free;
@@ -1019,42 +1079,37 @@ module hle_table_builder #(
     write_issue = 1'b0;
     write_address = '0;
     write_data = '0;
-    if (merge_running) begin
-      if (merge_read) begin
-        read_issue = 1'b1;
-        read_address = {source_bank, 5'(merge_base + read_offset)};
-        read_tag = {merge_last, merge_first, pick_b};
-      end else if (merge_write) begin
-        write_issue = 1'b1;
-        write_address = {~out_count[5], out_count[4:0]};
-        for (int i = 0; i < 8; i++) begin
-          write_data[32 * i +: 32] = {10'b0, out_low_valid ? out_low[i] : out_high[i]};
-        end
+    // Internal nodes go to bank 1, because the last pass rereads its runs from bank 0.
+    if (merge_read) begin
+      read_issue = 1'b1;
+      read_address = {source_bank, 5'(merge_base + read_offset)};
+      read_tag = {1'b1, merge_last, merge_first, pick_b};
+    end else if (merge_write) begin
+      write_issue = 1'b1;
+      write_address = {~out_count[5], out_count[4:0]};
+      for (int i = 0; i < 8; i++) begin
+        write_data[32 * i +: 32] = {10'b0, out_words[0][i]};
       end
-    end else if (state == S_TREE || state == S_TREE_FLUSH) begin
-      if (tree_spill) begin
-        write_issue = 1'b1;
-        write_address = {1'b0, spill_word};
-        for (int i = 0; i < 8; i++) begin
-          write_data[32 * i +: 32] = {16'b0, ring[spill_word[0]][i]};
-        end
-      end else if (tree_leaf_read) begin
-        read_issue = 1'b1;
-        read_address = {1'b1, list_request_word};
-        read_tag = 3'd1;
-      end else if (tree_head_read) begin
-        read_issue = 1'b1;
-        read_address = {1'b0, head_request_word};
-        read_tag = 3'd2;
+    end else if (tree_spill) begin
+      write_issue = 1'b1;
+      write_address = {1'b1, spill_word};
+      for (int i = 0; i < 8; i++) begin
+        write_data[32 * i +: 32] = {16'b0, ring[spill_word[0]][i]};
       end
+    end else if (tree_head_read) begin
+      read_issue = 1'b1;
+      read_address = {1'b1, head_request_word};
+      read_tag = 4'd2;
+    end else if (state == S_DESC_RUN) begin
+      read_issue = fse_read;
+      read_address = fse_address;
+      write_issue = fse_write;
+      write_address = fse_address;
+      write_data[5:0] = fse_entry;
     end else if (state == S_DEPTH) begin
       read_issue = depth_request;
-      read_address = {1'b0, depth_request_word};
-      read_tag = 3'd3;
-    end else if (state == S_ASSIGN) begin
-      read_issue = list_request;
-      read_address = {1'b1, list_request_word};
-      read_tag = 3'd1;
+      read_address = {1'b1, depth_request_word};
+      read_tag = 4'd3;
     end
   end
 
@@ -1075,12 +1130,12 @@ module hle_table_builder #(
     end else begin
       build_done <= 1'b0;
       if (sorter_out_valid) begin
-        run_count <= run_count + 5'd1;
-        if (run_count == 5'd31) begin
+        run_count <= run_count + 6'd1;
+        if (run_count == LAST_RUN) begin
           runs_finished <= 1'b1;
         end
       end
-      read_phase <= (state == S_MERGE) ? ~read_phase : 1'b0;
+      read_phase <= (state == S_MERGE) ? ~read_phase : stream_read;
       case (state)
         S_IDLE: begin
           if (build_start) begin
@@ -1113,10 +1168,8 @@ module hle_table_builder #(
           end
         end
         S_MERGE: begin
-          if (pass_idle) begin
-            if (pass == 3'd5) begin
-              state <= S_TREE;
-            end
+          if (pass == 3'd5 && merge_empty) begin
+            state <= S_TREE;
           end
         end
         S_TREE: begin
@@ -1191,18 +1244,23 @@ module hle_table_builder #(
   always_ff @(posedge clk) begin
     if (state == S_IDLE) begin
       pass <= 3'd1;
-      out_count <= '0;
+      out_count <= FIRST_OUT;
     end else if (state == S_COLLECT) begin
       if (merge_write) begin
         out_count <= out_count + 6'd1;
       end
     end else if (state == S_EARLY) begin
-      pass <= 3'd2;
+      pass <= FIRST_PASS;
       merge_base <= '0;
       read_a <= '0;
       read_b <= '0;
       reads_finished <= 1'b0;
-    end else if (state == S_MERGE) begin
+    end else if (state == S_LIMIT) begin
+      merge_base <= '0;
+      read_a <= '0;
+      read_b <= '0;
+      reads_finished <= 1'b0;
+    end else if (state == S_MERGE || stream_active) begin
       if (merge_read) begin
         if (merge_last) begin
           read_a <= '0;
@@ -1248,7 +1306,7 @@ module hle_table_builder #(
       end
       if (depth_step) begin
         for (int d = 1; d < DEPTHS; d++) begin
-          depth_count[d] <= depth_count[d] + {{5{depth_delta[d][3]}}, depth_delta[d]};
+          depth_count[d] <= depth_count[d] + count_delta[d];
         end
         if (pair_node) begin
           level <= level_low;
@@ -1269,7 +1327,7 @@ module hle_table_builder #(
         depth_valid0 <= depth_valid1;
         depth_valid1 <= 1'b0;
       end
-      if (word_valid && word_tag == 3'd3) begin
+      if (word_valid && word_tag == 4'd3) begin
         depth_pending <= 1'b0;
         if (word_index == depth_word_next) begin
           depth_valid0 <= 1'b1;
@@ -1295,11 +1353,11 @@ module hle_table_builder #(
       if (limit_apply) begin
         limit_apply <= 1'b0;
         for (int d = 1; d < DEPTHS; d++) begin
-          depth_count[d] <= 9'(depth_count[d] + limit_delta[d][8:0]);
+          depth_count[d] <= depth_count[d] + count_delta[d];
         end
       end else if (limit_level <= 5'd11) begin
         max_length <= max_length_found;
-      end else if (depth_count[limit_level] == 9'd0) begin
+      end else if (count_read_a == 9'd0) begin
         limit_level <= limit_level - 5'd1;
       end else begin
         limit_apply <= 1'b1;
@@ -1348,7 +1406,7 @@ module hle_table_builder #(
       choice_step <= '0;
     end else if (state == S_ASSIGN || state == S_CANON) begin
       if (canon_length > 4'd1) begin
-        next_code[canon_length - 4'd1] <= 11'((12'(next_code[canon_length]) + 12'(depth_count[canon_length])) >> 1);
+        next_code[canon_length - 4'd1] <= 11'((12'(next_code[canon_length]) + 12'(count_read_a)) >> 1);
         canon_length <= canon_length - 4'd1;
       end
     end else if (state == S_CHOICE) begin
