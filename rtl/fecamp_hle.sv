@@ -1,7 +1,7 @@
 // Fecamp-HLE top level: units, memories, clock select and reset synchronizer
 
 module fecamp_hle #(
-  parameter int SORT_WIDTH = 8
+  parameter int SORT_WIDTH = 4
 ) (
   input  logic        clk,
   input  logic        scan_clk,

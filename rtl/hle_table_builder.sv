@@ -8,7 +8,7 @@
 // to 11 bits, and lengths are handed out from the least frequent leaf. Canonical codes go to the
 // code tables, and hle_builder_describe then forms the weight description while the lanes encode.
 module hle_table_builder #(
-  parameter int SORT_WIDTH = 8
+  parameter int SORT_WIDTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
