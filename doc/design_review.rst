@@ -86,11 +86,11 @@ Findings
        needs 255 dependent merges. The build came to 1,130 to 1,350 cycles and the period to
        over 2,600.
      - high
-     - 8-entry runs sorted during the collect, four passes written back, the last pass
-       streamed into the tree construction, lengths several per cycle. About 880 cycles at
-       width 8 and 950 at 4.
-     - ``+test=workload`` prints ``FIGURE section_cycles`` at the chosen ``SORT_WIDTH``. The
-       plan gives the schedule step by step
+     - Runs sorted during the collect, three or four passes written back, the last pass
+       streamed into the tree construction and again into the length assignment, lengths two
+       per cycle. The builder's bench measures about 960 cycles at width 8 and 1,024 at 4.
+     - ``+test=workload`` prints ``FIGURE section_cycles``: 2,505 at the chosen
+       ``SORT_WIDTH`` of 4 (run 04). The plan gives the schedule step by step
    * - DR-9
      - A unit gate above a register-enable gate put two ICGs into the tree budget (178 to 209
        ps against 180), and unbalanced gated branches had given 84 ps of skew on this kit.

@@ -161,73 +161,57 @@ Table builder schedule
 ----------------------
 
 The workspace has one port, so a merge pass costs 32 reads and 32 writes whatever the sorter
-width. The builder sorts the 256 counts as (count, symbol) pairs in runs of 8 while it
-collects them, merges the 32 runs in four passes written back to the other workspace bank,
-and streams the fifth and last pass straight into the two-queue tree construction.
+width. The builder sorts the 256 counts as (count, symbol) pairs into short runs while it
+collects them, merges the runs in passes written back to the other workspace bank, and
+streams the last pass straight into the two-queue tree construction. The same last pass is
+merged once more into the length assignment, so it is never written back.
 
-.. list-table:: Build cycles per section, estimated until the testbench measures them
+``SORT_WIDTH`` (W) sets the length of the runs formed on the way in. At W = 8 each word of
+four counts is sorted as it arrives and pairs of words are merged into runs of 8, then into
+runs of 16 before they are written, so three passes are written back. Below 8 the runs are 4
+keys, padded with all-ones keys, and merged to 8 on the way in, so four passes are written
+back. Widths 5 to 7 therefore build the same hardware as width 4.
+
+.. list-table:: Build steps of a full section at W = 4
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 60 20
 
    * - Step
-     - W = 8
-     - W = 7
-     - W = 6
-     - W = 5
-     - W = 4
-   * - Collect and clear the four histograms, 8-entry runs sorted on the way in
-     - 70
-     - 70
-     - 70
-     - 70
-     - 70
-   * - Four merge passes written back (runs of 16, 32, 64, 128)
-     - 280
-     - 300
-     - 315
-     - 335
-     - 350
-   * - Last pass streamed into tree construction (255 merges)
-     - 260
-     - 260
-     - 260
-     - 260
-     - 260
-   * - Code lengths from the depth histogram, several leaves per cycle
-     - 70
-     - 70
-     - 70
-     - 70
-     - 70
+     - Cycles
+   * - Collect and clear the four histograms, runs sorted and merged on the way in
+     - about 77
+   * - Merge passes written back (four at W = 4, three at W = 8), 64 cycles each
+     - 256
+   * - Last pass streamed into tree construction (255 merges, one a cycle)
+     - about 255
+   * - Depth histogram from the tree, two nodes a cycle
+     - about 132
    * - Length limit to 11 bits
-     - 60
-     - 60
-     - 60
-     - 60
-     - 60
-   * - Canonical codes and code table write
-     - 140
-     - 140
-     - 140
-     - 140
-     - 140
-   * - Build B
-     - 880
-     - 900
-     - 915
-     - 935
-     - 950
-   * - Sustained period P
-     - 2,504
-     - 2,514
-     - 2,522
-     - 2,532
-     - 2,539
+     - 1 to 40
+   * - Lengths handed out along the last pass, two a cycle
+     - about 134
+   * - Canonical codes and code table write (128 words)
+     - about 131
 
-W is ``SORT_WIDTH``. All figures are estimates. Those at widths 8 and 4 come from the schedule
-itself. Only the merge passes depend on the width, so for widths 5 to 7 we take their extra
-cycles as linear in 8 − W, 17.5 cycles a step, rounded up to a multiple of 5. The tree
-description is formed after the build, while the lanes encode, so it is not part of B.
+.. list-table:: Build B of a full section (8,192 literals, 245 to 256 distinct), measured on
+   the builder's own bench
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - W
+     - B
+     - Sustained period P
+   * - 8
+     - 958 to 966
+     - 2,480 (``section_cycles``, bench)
+   * - 4
+     - 1,020 to 1,028
+     - 2,505 (``section_cycles``, bench)
+
+The step figures are the builder's own counts and add up to about its measured total. The
+tree description is formed after the build, while the lanes encode, in at most about 1,100
+cycles, so it is not part of B. Both widths keep B under the 1,070 cycles that the period
+allows.
 
 Throughput
 ----------
@@ -252,8 +236,9 @@ With two halves the sustained period is
 
    P = (2,048 + B + 2,080) / 2
 
-which gives 2,504 cycles at B = 880 and 2,539 at B = 950. The specification's limit is 2,600
-cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the mean number of
+which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 2,480 and
+2,505 cycles at W = 8 and 4 (run 04 in runs/), below the formula, which takes every stage
+whole. The specification's limit is 2,600 cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the mean number of
 cycles between the first output beats of consecutive full coded sections in steady state, with
 input offered every cycle and ``m_axis_tready`` held high.
 
@@ -827,7 +812,7 @@ Sizes and margins
      - 80 ps, port registers within 30 ps of their mean
      - one clock branch per interface
    * - build B
-     - 880 to 950 cycles
+     - 960 to 1,030 cycles (measured, W = 8 and 4)
      - at most 1,070 for P ≤ 2,600
    * - IR drop
      - 2.4% at simulated power
