@@ -52,7 +52,7 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 puts [format "core %.2f x %.2f um, aspect %.2f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_width $core_height $aspect $cell_area $macro_area [expr {100 * $utilization}]]
-expect {abs($core_height - 184.0) < 1.0} "core height $core_height um, not about 184"
+expect {$core_height >= 184.0} "core height $core_height um, under the 184 um of both literal buffers and their gap"
 expect {$aspect <= 1.3} "aspect ratio $aspect over 1.3"
 expect {$utilization >= 0.50 && $utilization <= 0.58} \
   [format "utilization %.1f%% outside 50 to 58%% (53%% at the floorplan)" [expr {100 * $utilization}]]

@@ -53,7 +53,10 @@ export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The checks after global placement stop the flow on an unconstrained
+# endpoint, a query that matches nothing, an illegal macro or an open supply.
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -34,11 +34,25 @@ proc macro_size {inst} {
 }
 
 # Place by the lower-left corner of the turned macro, in core coordinates.
+# place_macro snaps the macro to its pin grid, which can push a macro flush
+# with the north or east edge a few nanometres out of the core. It is then
+# placed again, moved back by the overhang and half a 48 nm pin pitch.
 proc place_in_core {pattern x y orientation} {
   set core [[ord::get_db_block] getCoreArea]
   set inst [find_macro $pattern]
-  place_macro -macro_name [$inst getName] -orientation $orientation \
-    -location [list [expr {[ord::dbu_to_microns [$core xMin]] + $x}] [expr {[ord::dbu_to_microns [$core yMin]] + $y}]]
+  set x [expr {[ord::dbu_to_microns [$core xMin]] + $x}]
+  set y [expr {[ord::dbu_to_microns [$core yMin]] + $y}]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
+    set box [$inst getBBox]
+    set east [ord::dbu_to_microns [expr {[$box xMax] - [$core xMax]}]]
+    set north [ord::dbu_to_microns [expr {[$box yMax] - [$core yMax]}]]
+    if {$east <= 0 && $north <= 0} return
+    set x [expr {$east > 0 ? $x - $east - 0.024 : $x}]
+    set y [expr {$north > 0 ? $y - $north - 0.024 : $y}]
+    $inst setPlacementStatus UNPLACED
+  }
+  utl::error FLW 4 "[$inst getName] stays outside the core"
 }
 
 # Literal buffers, west edge
