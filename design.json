@@ -4,6 +4,7 @@
     "rtl/hle_clock_mux.sv",
     "rtl/hle_clock_gate.sv",
     "rtl/hle_reset_sync.sv",
+    "rtl/hle_bist_collar.sv",
     "rtl/hle_sram_256x256.sv",
     "rtl/hle_sram_256x32.sv",
     "rtl/hle_sram_64x256.sv",

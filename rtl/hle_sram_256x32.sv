@@ -1,6 +1,4 @@
-// 256x32 single-port SRAM with its BIST collar. The collar registers the BIST request next to
-// the macro and muxes it onto the macro pins while selected. Read data is checked against the
-// background in two steps (per 16-bit half, then the OR of the halves) into a sticky fail flag.
+// 256x32 single-port SRAM with its BIST collar
 
 module hle_sram_256x32 (
   input  logic         clk,
@@ -19,39 +17,44 @@ module hle_sram_256x32 (
   output logic         fail
 );
 
-  localparam int Width = 32;
-  localparam int GroupWidth = 16;
-  localparam int Groups = Width / GroupWidth;
-
-  // BIST request
+  // Collar
   logic             test_select;
   logic             test_read;
   logic             test_write;
   logic [7:0]       test_address;
-  logic             test_data_one;
-  logic             test_compare;
-  logic             test_clear;
+  logic [31:0]      test_data;
 
-  always_ff @(posedge clk) begin
-    test_select <= bist_select;
-    test_read <= bist_read;
-    test_write <= bist_write;
-    test_address <= bist_address;
-    test_data_one <= bist_data_one;
-    test_compare <= bist_compare;
-    test_clear <= bist_clear_fail;
-  end
+  hle_bist_collar #(
+    .WIDTH        (32),
+    .ADDRESS_BITS (8)
+  ) u_collar (
+    .clk             (clk),
+    .bist_select     (bist_select),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address),
+    .bist_data_one   (bist_data_one),
+    .bist_compare    (bist_compare),
+    .bist_clear_fail (bist_clear_fail),
+    .read_data       (rdata),
+    .test_select     (test_select),
+    .test_read       (test_read),
+    .test_write      (test_write),
+    .test_address    (test_address),
+    .test_data       (test_data),
+    .fail            (fail)
+  );
 
   // Macro
   logic             macro_ce;
   logic             macro_we;
   logic [7:0]       macro_address;
-  logic [Width-1:0] macro_wdata;
+  logic [31:0]      macro_wdata;
 
   assign macro_ce = test_select ? (test_read | test_write) : ce;
   assign macro_we = test_select ? test_write : we;
   assign macro_address = test_select ? test_address : address;
-  assign macro_wdata = test_select ? {Width{test_data_one}} : wdata;
+  assign macro_wdata = test_select ? test_data : wdata;
 
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
@@ -61,32 +64,5 @@ module hle_sram_256x32 (
     .clk     (clk),
     .ce_in   (macro_ce)
   );
-
-  // Read check
-  logic              read_pending;
-  logic              expected_one;
-  logic              check;
-  logic [Groups-1:0] group_mismatch;
-
-  always_ff @(posedge clk) begin
-    read_pending <= test_select & test_read;
-    expected_one <= test_data_one;
-  end
-
-  always_ff @(posedge clk) begin
-    check <= test_compare & read_pending;
-    for (int g = 0; g < Groups; g++) begin
-      group_mismatch[g] <= |(rdata[g*GroupWidth +: GroupWidth] ^ {GroupWidth{expected_one}});
-    end
-  end
-
-  // Sticky fail
-  always_ff @(posedge clk) begin
-    if (test_clear) begin
-      fail <= 1'b0;
-    end else if (check && (|group_mismatch)) begin
-      fail <= 1'b1;
-    end
-  end
 
 endmodule
