@@ -87,7 +87,7 @@ Units
    * - wrappers
      -
      - ``hle_sram_256x256``, ``hle_sram_256x32``, ``hle_sram_64x256``,
-       ``hle_regfile_64x64`` (each with a BIST collar), ``hle_clock_gate``,
+       ``hle_regfile_64x64`` (each with a BIST collar, ``hle_bist_collar``), ``hle_clock_gate``,
        ``hle_clock_mux``, ``hle_reset_sync``
 
 Pipeline
