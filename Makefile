@@ -6,6 +6,8 @@ CONFIG  := signoff/fecamp_hle.toml
 JOBS    ?= 8
 
 # Flow (OpenROAD-flow-scripts)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 # DFFHQx4 has no scan twin, so it is barred here: the platform resets DONT_USE_CELLS.
 FLOW_RESULTS := build/flow/results/asap7/fecamp_hle/base
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
