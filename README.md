@@ -32,7 +32,7 @@ rest on the typical-only SRAM views are estimates.
 | `SORT_WIDTH` | 4 to 8 | 4 | [04](runs/04_sort_width.rst) |
 | outline | aspect at most 1.3, 53% utilization | 254.1 x 195.5 um core, 1.30, 53% | [05](runs/05_final_placement.rst), `656c193` |
 | port budgets | 400 ps in, 500 ps out, from the mean clock arrival | constrained; early sign-off passes its `sdc` check | [05](runs/05_final_placement.rst) |
-| bench, coverage, mutants | every run passes, 90% lines and branches | 12 runs pass; 99.0% lines, 98.0% branches; mutants 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, `1974822` |
+| bench, coverage, mutants | every run passes, 90% lines and branches | 12 runs pass in 6.0 s; 99.0% lines, 98.0% branches; mutants 27 of 30 and 16 of 20 caught | `make bench` from a clean checkout, `347269f` |
 | insertion delay, skew, IR drop, SLVT share, DRC, LVS | 350 ps, 80 ps, 2.4%, 35%, clean | not measured | |
 
 
@@ -59,9 +59,14 @@ placement. Open items:
 - Every `s_axis_` and `m_axis_` port should meet a register within one or two cell levels.
   The ready and valid paths have three to six; their slack against the port budgets is not
   yet measured on a placed design in every mode.
-- Mutants: two survivors change nothing at the ports (an empty raw section's formatter
-  segment, and the final size comparison, which the build-time bound makes unreachable), and
-  two in the builder are reasoned to change nothing; none of the four was proved.
+- Seven mutants survive, within the bars but without a test that catches them. Two change
+  nothing at the ports by reasoning (an empty raw section's formatter segment, and the final
+  size comparison, which the build-time bound makes unreachable); neither was proved. An
+  inverted background in one collar passes BIST and is then cleared by the histogram clear.
+  Four lie in the builder: a bit of the merger's key compare that matters only for counts of
+  2,048 or more in one position, the NCount writer's threshold after a zero run, the assign
+  walk's `list_valid0` and the description's `encode_stage`. The bench has no case aimed at
+  them yet.
 - `SORT_WIDTH` values 5 to 7 build the same hardware as 4.
 
 
