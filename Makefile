@@ -86,8 +86,11 @@ eco: route
 
 # Routing runs in a new session for each round: a round that the router stops
 # with DRT-1231 leaves a retry marker and the database with those nets unrouted.
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl
+# The typical-corner clock slews are read in a session of their own, which
+# loads the typical Liberty and the timer views of checks/timing_session.tcl.
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl checks/timing_session.tcl
 	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_slew
 	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@rm -f $(ECO_RESULTS)/5_4_eco_retry; \
 	for round in 1 2 3; do \

@@ -55,6 +55,129 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock nets over the typical slew budget
+# Each net that eco_clock_slew.tcl listed is split in two by a copy of its
+# driver (a leaf buffer or a register-bank gate, with the same inputs): the
+# sinks are halved across the longer side of their bounding box, and each
+# driver is placed at the centre of its half. Run 13's worst leaf, 60
+# registers over 20 x 28 um, had 112 ps at TT against the specification's
+# 60 ps.
+set split_file $::env(RESULTS_DIR)/5_4_eco_clock_slew.txt
+if {![file readable $split_file]} {
+  utl::error FLW 62 "clock slew list $split_file not found (eco_clock_slew.tcl)"
+}
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc place_at {inst centre} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc split_clock_net {block net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    utl::error FLW 63 "clock net [$net getName] has no driver or fewer than two sinks"
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap sink [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks] {lindex $sink 0}]
+  set half [expr {[llength $sorted] / 2}]
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set moved [lrange $sorted $half end]
+
+  set inst [$driver getInst]
+  set name [$inst getName]_slew
+  set net_name [$net getName]_slew
+  if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+    utl::error FLW 64 "clock net [$net getName] was split before"
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set new_net [odb::dbNet_create $block $net_name]
+  $new_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  place_at $inst [centre_of $kept]
+  place_at $copy [centre_of $moved]
+  return [list [llength $kept] [llength $moved]]
+}
+set split_nets {}
+set file [open $split_file]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq ""} continue
+  # Names keep their backslashes, so the line is not read as a Tcl list.
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name slew]} {
+    utl::error FLW 69 "unparsed line in $split_file: $line"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 65 "listed clock net $name not found"
+  }
+  lassign [split_clock_net $block $net] kept moved
+  utl::report "ECO: clock net $name ($slew ps at TT) split into $kept and $moved sinks"
+  lappend split_nets $name
+}
+close $file
+global_connect
+step_done clock_slew
+
+# Clock trunk rule
+# The tree stage gives the trunk double width on M6 and M7 (64 nm), which the
+# kit's width table (32, 160, 288, ... nm) leaves out and the design rules
+# reject as an even multiple of the minimum width (M6.W.3, run 13). The rule
+# keeps its double spacing at the minimum width, and its nets are routed
+# again.
+set forced {}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  set tech [[ord::get_db] getTech]
+  set narrowed 0
+  foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set rule [$trunk_rule getLayerRule $layer]
+    if {$rule ne "NULL" && [$rule getWidth] != [$layer getWidth]} {
+      utl::report "ECO: clock trunk width on $layer_name [ord::dbu_to_microns [$rule getWidth]] -> [ord::dbu_to_microns [$layer getWidth]] um"
+      $rule setWidth [$layer getWidth]
+      incr narrowed
+    }
+  }
+  if {$narrowed} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq $trunk_rule} {
+        lappend forced [$net getName]
+      }
+    }
+  }
+}
+utl::report "ECO: [llength $forced] trunk nets to route again ([join $forced {, }])"
+
 # Parasitics of changed nets
 # Changed nets are estimated from their placement. The extracted parasitics
 # are read again, so that the nets left as they are keep them.
@@ -86,12 +209,13 @@ if {[env_var_equals ECO_REPAIR 0]} {
 }
 
 # Placement of new and resized cells
-# Every unchanged cell is held while the new and resized ones are legalised.
+# Every unchanged cell is held while the new, resized and moved ones are
+# legalised.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name]} continue
-  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
@@ -125,6 +249,9 @@ foreach net [$block getNets] {
   if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
     dict set touched $name $net
   }
+}
+foreach name $forced {
+  dict set touched $name [$block findNet $name]
 }
 set destroyed 0
 dict for {name wire} $wires {
