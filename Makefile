@@ -116,8 +116,11 @@ endef
 $(ECO1_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	$(call eco_round,$<,$(ECO1_MAKE),$(ECO1_RESULTS))
 
+# Round 2 repairs slew to 10% inside the limit: its new nets are estimated
+# from placement, and round 1's estimates of run 14 read under 320 ps where
+# the routed wires gave up to 343 ps.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
-	$(call eco_round,$<,$(ECO_MAKE),$(ECO_RESULTS))
+	$(call eco_round,$<,$(ECO_MAKE) SLEW_MARGIN=10,$(ECO_RESULTS))
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name
