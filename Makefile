@@ -75,52 +75,32 @@ route: flow-inputs
 	$(FLOW_MAKE) route
 
 # Engineering change on the routed database
-# The change runs in two rounds, each a flow variant of its own. Round 1
-# (variant eco1) reads the base variant's routed database; round 2 (variant
-# eco) reads round 1's routed and filled result and writes the 6_1_fill.odb
-# from which the flow's final report and GDS are made as in any run. Both run
-# the same scripts: extraction, the typical-corner clock slews, the repair with
-# the changed nets estimated, and routing of the touched nets. Round 2 repairs
-# on the wires that round 1 routed, where its estimates were off (run 14: hold
-# -9.2 ps at FF and 343 ps of slew on gates' scan-enable pins after round 1),
-# and skips routing when it changes nothing.
-ECO1_RESULTS := build/flow/results/asap7/fecamp_hle/eco1
-ECO_RESULTS  := build/flow/results/asap7/fecamp_hle/eco
-ECO1_MAKE = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(FLOW_MAKE))
-ECO_MAKE  = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW_MAKE))
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl \
-	checks/timing_session.tcl
+# The change is a flow variant of its own: flow/eco.tcl reads the base
+# variant's routed database and writes the eco variant's 6_1_fill.odb, from
+# which the flow's final report and GDS are made as in any run.
+ECO_RESULTS := build/flow/results/asap7/fecamp_hle/eco
+ECO_MAKE = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW_MAKE))
 
 eco: route
 	$(MAKE) $(ECO_RESULTS)/6_1_fill.odb
 
-# One round: $(1) is the source database, $(2) the variant's make, $(3) its
-# results. Routing runs in a new session for each attempt: an attempt that the
-# router stops with DRT-1231 leaves a retry marker and the database with those
-# nets unrouted. The typical-corner clock slews are read in a session of their
-# own, which loads the typical Liberty and the timer views of
+# Routing runs in a new session for each attempt: an attempt that the router
+# stops with DRT-1231 leaves a retry marker and the database with those nets
+# unrouted. The typical-corner clock slews are read in a session of their own,
+# which loads the typical Liberty and the timer views of
 # checks/timing_session.tcl.
-define eco_round
-	ECO_SOURCE=$(CURDIR)/$(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	ECO_SOURCE=$(CURDIR)/$(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_slew
-	ECO_SOURCE=$(CURDIR)/$(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@rm -f $(3)/5_4_eco_retry; \
-	for round in 1 2 3; do \
-	  if $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$$$round; then exit 0; fi; \
-	  test -e $(3)/5_4_eco_retry || exit 1; \
-	  rm $(3)/5_4_eco_retry; \
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
+		flow/eco_route.tcl flow/eco_common.tcl checks/timing_session.tcl
+	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_slew
+	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@rm -f $(ECO_RESULTS)/5_4_eco_retry; \
+	for attempt in 1 2 3; do \
+	  if $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then exit 0; fi; \
+	  test -e $(ECO_RESULTS)/5_4_eco_retry || exit 1; \
+	  rm $(ECO_RESULTS)/5_4_eco_retry; \
 	done; \
 	echo "engineering change: routing still stopped after three attempts"; exit 1
-endef
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
-	$(call eco_round,$<,$(ECO1_MAKE),$(ECO1_RESULTS))
-
-# Round 2 repairs slew to 10% inside the limit: its new nets are estimated
-# from placement, and round 1's estimates of run 14 read under 320 ps where
-# the routed wires gave up to 343 ps.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
-	$(call eco_round,$<,$(ECO_MAKE) SLEW_MARGIN=10,$(ECO_RESULTS))
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name

@@ -55,8 +55,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Parasitics of changed nets
+# Changed nets are estimated from their placement. The extracted parasitics
+# are read again, so that the nets left as they are keep them.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -placement
+read_extracted $routed_spef
+step_done estimates
+
 # Clock nets over the typical slew budget
-# Each net that eco_clock_slew.tcl listed is split in two by a copy of its
+# The nets are split after the parasitics are read, so that the timer
+# estimates them from their new placement like every net the repair changes;
+# split before, they kept the extracted parasitics of their old pins, and in
+# run 14 hold behind a split leaf came out 19 ps worse once routed. Each net that eco_clock_slew.tcl listed is split in two by a copy of its
 # driver (a leaf buffer or a register-bank gate, with the same inputs): the
 # sinks are halved across the longer side of their bounding box, and each
 # driver is placed at the centre of its half. Run 13's worst leaf, 60
@@ -178,14 +189,6 @@ if {$trunk_rule ne "NULL"} {
 }
 utl::report "ECO: [llength $forced] trunk nets to route again ([join $forced {, }])"
 
-# Parasitics of changed nets
-# Changed nets are estimated from their placement. The extracted parasitics
-# are read again, so that the nets left as they are keep them.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-estimate_parasitics -placement
-read_extracted $routed_spef
-step_done estimates
-
 # Repair
 # The HB delay cells serve hold repair, as at the clock tree.
 # ECO_REPAIR=0 (make eco ECO_REPAIR=0) takes the routed database through this
@@ -194,6 +197,12 @@ if {[env_var_equals ECO_REPAIR 0]} {
   utl::report "ECO: repair turned off (ECO_REPAIR=0)"
 } else {
   unset_dont_use [get_lib_cells {HB*xp*_ASAP7_75t_*}]
+  # Slew is repaired to 10% inside its limit, since the new nets are
+  # estimated: in run 14 scan-enable nets estimated under 320 ps gave up to
+  # 343 ps once routed.
+  if {![env_var_exists_and_non_empty SLEW_MARGIN]} {
+    set ::env(SLEW_MARGIN) 10
+  }
   repair_design_helper
   step_done repair_design
 
