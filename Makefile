@@ -90,7 +90,7 @@ eco: route
 # which loads the typical Liberty and the timer views of
 # checks/timing_session.tcl.
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/eco_common.tcl checks/timing_session.tcl
+		flow/eco_route.tcl flow/eco_common.tcl flow/eco_spef_filter.py checks/timing_session.tcl
 	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_slew
 	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

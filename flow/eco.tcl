@@ -55,19 +55,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Parasitics of changed nets
-# Changed nets are estimated from their placement. The extracted parasitics
-# are read again, so that the nets left as they are keep them.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-estimate_parasitics -placement
-read_extracted $routed_spef
-step_done estimates
-
 # Clock nets over the typical slew budget
-# The nets are split after the parasitics are read, so that the timer
-# estimates them from their new placement like every net the repair changes;
-# split before, they kept the extracted parasitics of their old pins, and in
-# run 14 hold behind a split leaf came out 19 ps worse once routed. Each net that eco_clock_slew.tcl listed is split in two by a copy of its
+# Each net that eco_clock_slew.tcl listed is split in two by a copy of its
 # driver (a leaf buffer or a register-bank gate, with the same inputs): the
 # sinks are halved across the longer side of their bounding box, and each
 # driver is placed at the centre of its half. Run 13's worst leaf, 60
@@ -137,8 +126,16 @@ proc split_clock_net {block net} {
   }
   place_at $inst [centre_of $kept]
   place_at $copy [centre_of $moved]
+  foreach cell [list $inst $copy] {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set ::eco_estimated [[$iterm getNet] getName] 1
+      }
+    }
+  }
   return [list [llength $kept] [llength $moved]]
 }
+set ::eco_estimated {}
 set split_nets {}
 set file [open $split_file]
 foreach line [split [read $file] "\n"] {
@@ -183,11 +180,31 @@ if {$trunk_rule ne "NULL"} {
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] eq $trunk_rule} {
         lappend forced [$net getName]
+        dict set ::eco_estimated [$net getName] 1
       }
     }
   }
 }
 utl::report "ECO: [llength $forced] trunk nets to route again ([join $forced {, }])"
+
+# Parasitics of changed nets
+# Changed nets are estimated from their placement. The extracted parasitics
+# are read again, so that the nets left as they are keep them; the nets that
+# the clock split and the trunk rule rewired are left out of that copy
+# (eco_spef_filter.py), since the extracted parasitics of their old pins would
+# stand for them otherwise. In run 14's first attempt, read with the rest, they hid hold at
+# -9.2 ps at FF behind a split leaf and 343 ps of slew on scan-enable pins of
+# copied gates, both shown as met before routing.
+set names_file $::env(RESULTS_DIR)/5_4_eco_estimated.txt
+set names [open $names_file w]
+puts $names [join [dict keys $::eco_estimated] "\n"]
+close $names
+set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+utl::report [exec python3 [file join [file dirname [info script]] eco_spef_filter.py] $routed_spef $kept_spef $names_file]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -placement
+read_extracted $kept_spef
+step_done estimates
 
 # Repair
 # The HB delay cells serve hold repair, as at the clock tree.
