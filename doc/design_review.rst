@@ -461,7 +461,8 @@ Findings of the second sign-off
 ===============================
 
 Run 13 was the first full sign-off with every closure change. It closed hold, data slew,
-the drop and the netlist's match with the RTL, and found the following.
+the drop and the netlist's match with the RTL, and found T-1 to T-5. Run 14 (the
+engineering change against T-2, T-3 and T-5) found T-6 and T-7.
 
 .. list-table::
    :header-rows: 1
@@ -478,18 +479,20 @@ the drop and the netlist's match with the RTL, and found the following.
        had not touched. Called again in the same session with that net's wires removed, the
        router kept the 116 violations of its stopped pass through 20 passes.
      - high
-     - fixed, not yet run
-     - Routing runs in a new session for each round (``flow/eco_route.tcl``), and a round
-       stopped by DRT-1231 writes the database back with a retry marker.
-     - the next full run; the path without routing ran on run 12's database with the same
-       figures as before
+     - fixed
+     - Routing runs in a new session for each attempt (``flow/eco_route.tcl``), and an
+       attempt stopped by DRT-1231 writes the database back with a retry marker.
+     - run 14: the first attempt stopped at 30% of its first pass with DRT-1231 on
+       ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
      - medium
      - open
-     - A larger setup margin for the estimated nets of the change, or a second round on the
-       extracted result.
+     - After routing, the change extracted the new wires and repaired setup by threshold
+       swaps alone, which keep every outline and pin shape (a swap to another drive strength
+       was taken back). Run 14: setup met in every mode and corner at sign-off with 31 swaps,
+       but the swap is the suspect of T-7 and is left out of the flow since.
      - sign-off's ``slack``
    * - T-3
      - The dense grid had never been through the kit's deck. Its wide straps and via arrays
@@ -497,10 +500,13 @@ the drop and the netlist's match with the RTL, and found the following.
        spacing markers; sign-off counts none of them, since stock blocks break them too. It
        counts two M6.W.3 markers at (84.94, 50.77) um.
      - medium
-     - open
-     - No supply strap runs there (the point lies over ``u_builder.out_words[53]``), so a
-       signal wire is at fault: find it and the step that drew it.
-     - sign-off's ``drc``
+     - fixed
+     - The markers are the ends of a 100 x 64 nm M6 piece at the halfway trunk buffer's
+       output: the trunk's rule gave M6 and M7 a width of 64 nm, an even multiple of the
+       minimum, which M6.W.3 and M7.W.3 reject and the kit's width table leaves out. The
+       engineering change sets the rule to 32 nm with its 64 nm spacing and routes the trunk
+       again; the tree stage is to carry the same width in the next full run.
+     - run 14: no M6.W.3 marker (sign-off's ``drc``, 104 of 520 windows)
    * - T-4
      - Each macro gate is the slowest gate of its leaf (25 fF of SRAM clock pin behind an
        ICGx4, about 49 ps), and for three macros the driving registers alone spread over 44
@@ -515,9 +521,40 @@ the drop and the netlist's match with the RTL, and found the following.
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).
      - medium
-     - open
+     - fixed in the engineering change
      - The worst pin sits on ``clknet_leaf_7_core_clk_regs``, whose BUFx16f drives 60
        registers over 20 x 28 um: the tree builder's clusters of up to 60 sinks within 50 um
-       are too large for 60 ps at TT. Smaller clusters for the register tree, judged at the
-       tree stage for slew and insertion.
-     - sign-off's ``clocks``
+       are too large for 60 ps at TT. The change reads every clock pin's slew at TT in a
+       session of its own and splits each net over 52 ps by a copy of its driver (35 nets).
+       Smaller clusters at the tree stage remain the fix at the cause, for the next full run.
+     - run 14: sign-off's ``clocks`` passes; worst 51.8 ps at TT in the change's first
+       attempt (own session)
+   * - T-6
+     - The change's repair read the extracted parasitics of the split clock nets, their
+       parents and the copied gates' scan-enable nets by name, that is of their old pins, and
+       saw hold met at +10 ps and every slew met. Routed: hold -9.2 ps at FF behind the
+       split leaf ``clknet_leaf_11_core_clk_regs`` and up to 343 ps of slew on 15
+       scan-enable pins.
+     - medium
+     - open
+     - The rewired nets are left out of the parasitics read over the estimate, and slew is
+       repaired 10% inside its limit. Run 14 still ends at -12.6 ps of hold at SS on
+       ``scan_in[6]`` to the first flop of chain 6, -8.6 ps at FF on nine endpoints, and
+       325.5 ps on six scan-enable pins: the placement estimate of the moved clock buffers'
+       and the scan-enable nets' wires stays short of the routed ones.
+     - sign-off's ``slack`` and ``electrical``
+   * - T-7
+     - Run 14's final database has nine M2 wires or vias that its GDS lacks (KLayout joined
+       short path segments while reading the DEF) and thousands of new spacing and
+       enclosure markers on M2 to M4 and V1 around (160, 86) um; a second round of the change
+       on such a database began its routing with 2.59 million violations and 298
+       ``Error2: bp.y() >= ep.y()`` lines. Run 13's database, without the threshold swap, had
+       none of this.
+     - high
+     - open
+     - Not yet found. The database that the DRT-1231 retry wrote is clean (747 nets without
+       wires: exactly the change's own and the stopped net). The suspect is the threshold
+       swap, which detaches every wire, swaps masters and attaches the wires again (a swap
+       with the wires in place stopped the session in the global router's dirty-net
+       tracking).
+     - sign-off's ``lvs`` and ``drc``

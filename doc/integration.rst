@@ -16,7 +16,10 @@ from run 07 (``runs/07_clean_signoff.rst``) unless a table names run 13. Both si
 verdicts are FAIL, so the block is not signed off, and the misses that reach the top level
 are listed under Open items; run 13's misses are in the README and ``signoff/pending``. Figures that rest on the typical-only
 SRAM views (SRAM timing and power, and the drop that follows from that power) are estimates.
-The notes and the views will be refreshed from the release run.
+The notes and the views will be refreshed from the release run. Run 14
+(``runs/14_eco_signoff.rst``) changed only the engineering change and failed sign-off on a
+damaged layout (routing, DRC, LVS), so none of its files is handed off; the views stay run
+13's.
 
 Hand-off views
 ==============

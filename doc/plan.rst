@@ -1007,6 +1007,40 @@ skips routing when the repair changed nothing. The result is the ``eco`` variant
 from which the final report, the GDS and sign-off are taken. ``make eco ECO_REPAIR=0`` takes
 the routed database through the stage without repair, for figures before any change.
 
+The nets that the clock split and the trunk rule below rewire are left out of the copy of
+the extracted parasitics that the change reads over its estimate (``flow/eco_spef_filter.py``),
+so that they keep their placement estimate like the nets that the repair changes. Read with
+the rest, they kept the parasitics of their old pins: in run 14's first attempt the repair
+then saw hold at +10.0 ps and every slew met, and the routed result had hold at -9.2 ps at FF
+and 343 ps of slew on scan-enable pins of copied gates. The repair also keeps slew 10% inside
+its limit (``SLEW_MARGIN`` 10). Run 14 shows both still short (``runs/14_eco_signoff.rst``).
+
+Three steps of the change answer misses that only the routed database shows (run 13):
+
+- Clock slew at TT. The flow's sessions load the slow and fast corners only, so a session of
+  its own (``flow/eco_clock_slew.tcl``) reads the routed database at the typical corner with
+  its extracted wires and lists every clock net whose worst sink slew is over 52 ps, 8 ps
+  inside the specification's 60 ps. The change splits each listed net ahead of its repair: a
+  copy of the driver (leaf buffer or register-bank gate, same cell, same inputs) takes the
+  half of the sinks beyond the median of the longer side of their bounding box, and each
+  driver moves to the centre of its half. On run 13's routed database this lists 35 nets:
+  14 BUFx16f leaf nets, most of 60 registers (the worst 112.0 ps over 20 x 28 um), and 21
+  ICGx4 nets of 28 to 32 registers.
+- Trunk rule. The kit's width table for M6 and M7 allows 32, 160, 288, 416 and 544 nm, and
+  the deck rejects a width that is an even multiple of 32 nm (M6.W.3, M7.W.3). The tree stage
+  gives the trunk 64 nm, which broke M6.W.3 at the halfway trunk buffer's output in run 13.
+  The change sets the rule's width on both layers to 32 nm, keeps its 64 nm spacing, and
+  routes the two trunk nets again. At 32 nm each of the two trunk wires (about 96 um) has
+  about 1.1 kohm, and the trunk is expected to gain some 10 ps; the tree stage is to carry
+  the same rule in the next full run.
+- Setup on extracted wires. Run 14 repaired setup after routing by threshold swaps alone
+  (``repair_timing -sequence vt_swap``), keeping every outline and pin shape, with the wires
+  detached around the swap (a swap with them in place stopped the session in the global
+  router). It took setup from -11.5 to +11.5 ps with 31 cells, and sign-off's setup passed in
+  every mode and corner; but that database failed the routing, DRC and LVS checks across the
+  die where the router had counted no violation (design review T-7), so the step is left
+  out of the flow until a swap that keeps the wires in place is found.
+
 Power grid
 ==========
 

@@ -125,3 +125,11 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - 0 overflow; 116 router violations after the engineering change; sign-off's routing
        and LVS pass, DRC counts 2 (M6.W.3)
      - 26,647 (cells 11,578)
+   * - `14 <14_eco_signoff.rst>`_
+     - ``e70302d`` (engineering change only; earlier stages taken from run 13, same flow inputs)
+     - GDS and the full sign-off run: SIGNOFF FAIL
+     - +11.5 (after a threshold swap since left out; -11.5 before it)
+     - 0
+     - -12.6
+     - router 0 violations; sign-off's routing, DRC and LVS fail (T-7)
+     - 26,688 (cells 11,619)

@@ -1,15 +1,15 @@
 name,figure,value
 fecamp_hle,bench_section_cycles,2505
-fecamp_hle,cell_area_um2,11578.3
+fecamp_hle,cell_area_um2,11619.4
 fecamp_hle,core_area_um2,49360
 fecamp_hle,die_area_um2,51314.6
 fecamp_hle,excepted_endpoints,12
 fecamp_hle,exceptions,8
-fecamp_hle,hold_slack_ns,0.010075
+fecamp_hle,hold_slack_ns,-0.012577
 fecamp_hle,max_delays_ns,11
 fecamp_hle,period_ns,1
-fecamp_hle,power_mw,72.9206
-fecamp_hle,setup_slack_ns,-0.010267
+fecamp_hle,power_mw,73.1995
+fecamp_hle,setup_slack_ns,0.011484
 fecamp_hle,synth_cells,75494
-fecamp_hle,timed_endpoints,99732
-fecamp_hle,wire_length_um,635294
+fecamp_hle,timed_endpoints,99816
+fecamp_hle,wire_length_um,635800

@@ -25,10 +25,25 @@ finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from run 13, a `make signoff` from a clean checkout of `a36c82a` (fast-forwarded
-to `8fc8512` while it routed, which changed only the engineering-change script and the
-finish target), unless the row says otherwise. It reached a GDS and the verdict
-`SIGNOFF FAIL`: 23 checks pass, among them `rtl`, `routing`, `lvs` and `gatesim`. `slack` and `drc` fail, `clocks` is open on its pending row, and `ir` and `electrical` fail only on pending rows of run 07 that no longer matched a miss (removed since). Figures that rest on the typical-only SRAM views are estimates.
+The table's figures come from run 13, a `make signoff` from a clean checkout of `a36c82a`
+(fast-forwarded to `8fc8512` while it routed, which changed only the engineering-change
+script and the finish target), unless the row says otherwise. It reached a GDS and the verdict
+`SIGNOFF FAIL`: 23 checks pass, among them `rtl`, `routing`, `lvs` and `gatesim`. `slack` and
+`drc` fail, and `clocks` is open on the pending row it had then. Figures that rest on the typical-only SRAM views are estimates.
+
+Run 14 ([runs/14_eco_signoff.rst](runs/14_eco_signoff.rst)) changed only the engineering
+change on run 13's routed database (same flow inputs, so the earlier stages were taken from
+run 13) against run 13's three misses, and ended `SIGNOFF FAIL` too: 23 checks pass, among
+them `clocks` (worst clock slew at TT now under 60 ps: 35 clock nets split by a copy of their
+driver), `ir` and `rtl`, with setup met in every mode and corner and the M6.W.3 markers gone
+(trunk rule at a legal width). It fails `slack` on hold (-12.6 ps at SS on `scan_in[6]` to the
+first flop of chain 6, -8.6 ps at FF on nine endpoints behind split clock nets), `electrical`
+(six scan-enable pins at 325.5 ps against 320 ps), and `routing`, `drc` and `lvs` across the
+die (about 42,000 routing markers, nine M2 shapes missing from the GDS) on a database whose
+router had counted no violation. The suspect of the last three is the change's
+post-route threshold swap, which detaches and re-attaches every wire; the flow at `7047685`
+leaves it out and has not run since. Run 14's figures are in its record and in
+[signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +70,7 @@ finish target), unless the row says otherwise. It reached a GDS and the verdict
 | bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; coverage and mutants pass (sign-off) | [13](runs/13_clean_signoff.rst) |
 | power virus | draws the most standard-cell power of the bench runs | 19.39 mW against at most 17.83 mW for the other 11 runs (estimate; not run again on the gated netlist) | [07](runs/07_clean_signoff.rst) |
 
-Misses are in bold and stand in [signoff/pending](signoff/pending).
+Misses are in bold. [signoff/pending](signoff/pending) holds the rows of run 14, the latest sign-off.
 
 ## Status
 
@@ -72,20 +87,28 @@ checked, and not rebuilt by a second `make views`; manifest in
 [runs/13_views_manifest.txt](runs/13_views_manifest.txt)), the drop
 (1.37% and 1.31% at 72.9 mW against 8.41% and 8.54% at 101.3 mW), the insertion delay
 (329.9 ps) and the skew (68.8 ps) on extracted wires. Open, each with its row in
-`signoff/pending`:
+`signoff/pending` (rows of run 14, the latest sign-off):
 
-- DRC: sign-off counts two violations of M6.W.3 (an M6 wire whose width is an even
-  multiple of the minimum) at (84.94, 50.77) um, cause not yet found. The deck's raw output
-  lists 128,257 markers, most of them via-width rules on the grid's wide straps and spacing
-  rules inside cells; sign-off counts a rule only where stock blocks have none.
-- Setup: -10.3 ps at SS on three write-data pins of the workspace macro from
-  `u_builder.head[4]` (-13.1 ps in all). The engineering change had repaired it to +5.1 ps
-  on estimated wires, and the rerouted net lost it again.
-- Engineering-change routing: the router stopped with DRT-1231 on a net the change had not
-  touched, and the retry in the same session kept 116 violations to the end. The routing now
-  runs in a new session for each round (`flow/eco_route.tcl`); that retry has not run yet.
-- Clock slew at TT: 113 clock pins over 60 ps, worst 112.0 ps at
-  `u_workspace.u_collar.expected_one` (run 07: 12 pins, 96.1 ps).
+- Setup: run 13 ended at -10.3 ps at SS on three write-data pins of the workspace macro. Run
+  14's post-route threshold swap met setup everywhere, but is left out since (below); without
+  it the change ends at -11.5 ps on extracted wires.
+- Layout after run 14's change: sign-off's `routing` (Min_Area and Corner_Spacing on M2 to
+  M7), `drc` (V1.M2.EN.2, M2.S.6, M3.S.6 and others) and `lvs` (nine M2 shapes that the GDS
+  lacks) fail, where run 13 passed them and the router had counted no violation. The
+  threshold swap is the suspect and is left out of the flow; not yet confirmed by a run.
+- Hold after run 14's change: -12.6 ps at SS on `scan_in[6]` to `u_builder.ring[90]` (the
+  first flop of chain 6, clocked 51 ps after the port's reference register) and -8.6 ps at
+  FF on nine endpoints behind clock nets that the change split; its estimates of the moved
+  clock buffers' wires were short of the routed ones.
+- Slew after run 14's change: six scan-enable pins of `u_fetch.g_lane[1]` gates at 325.5 ps
+  against 320 ps, on a net that the change loaded with gate copies.
+- Clock slew at TT (run 13: 113 pins over 60 ps, worst 112.0 ps) and the M6.W.3 markers
+  (the trunk rule's 64 nm width) are closed by the change in run 14; their causes in the tree
+  stage (clusters of up to 60 registers, the rule's width) are to be fixed there in the next
+  full run.
+- Engineering-change routing: the router stops with DRT-1231 on `net11642`, a net the change
+  did not touch, in every run; the retry in a new session (`flow/eco_route.tcl`) routed to 0
+  violations in run 14.
 - SRAM clock offset: every gated SRAM clock pin lies up to 52.2 ps after the registers that
   drive its macro (limit 20 ps). A second attempt at the tree stage (branch
   `sram-offset-trial`, not merged) reached 22.6 ps at SS with placement parasitics, but
