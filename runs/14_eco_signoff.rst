@@ -167,3 +167,25 @@ Diagnosis
 Not done: the own checks of ``make checks`` were still running when the session's work was
 landed (see below for what had finished), the hand-off views of this run were not checked,
 and no run of the flow at ``7047685`` exists.
+
+Own checks
+----------
+
+Run beside ``make checks`` on the final database with the change's extracted SPEF
+(``6_final.spef``), before the views existed; on a database that sign-off's routing check
+fails, so the figures below stand on damaged wires:
+
+.. code-block:: text
+
+   clock_tree   FAIL   SRAM offset only. Insertion 332.4 ps in func and bist, 330.7 ps in shift
+                       at SS (limit 350; run 13: 329.9), 237.5 ps at FF; skew 75.2 ps at SS
+                       (limit 80; run 13: 68.8), 60.3 ps at FF; trunk 134.4 ps (budget 100);
+                       one ICG level everywhere. SRAM offset 54.7 ps at SS, 34.9 ps at FF
+                       (u_code_table0; limit 20; run 13: 52.2 and 41.2). The registers that
+                       drive one macro spread over up to 48 ps among themselves
+                       (u_lit_buf1: -22.7 to +25.4 ps from its pin)
+   hold_cells   PASS   7,361 hold delay cells, 127 at the 2,064 SRAM input pins (run 13: 7,091, 122)
+   layout       PASS   81,673 cells, SLVT 6.4%, utilization 54.1%, core 253.206 x 194.940 um
+
+The rest of ``make checks`` (scan flush, four-state reset, BIST paths, feed points, views,
+drop maps, power runs) had not finished when the work was landed.
