@@ -488,11 +488,11 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
      - medium
-     - open
+     - fixed
      - After routing, the change extracted the new wires and repaired setup by threshold
        swaps alone, which keep every outline and pin shape (a swap to another drive strength
        was taken back). Run 14: setup met in every mode and corner at sign-off with 31 swaps,
-       but the swap is the suspect of T-7 and is left out of the flow since.
+       and a test since clears the swap of T-7.
      - sign-off's ``slack``
    * - T-3
      - The dense grid had never been through the kit's deck. Its wide straps and via arrays
@@ -552,9 +552,12 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        none of this.
      - high
      - open
-     - Not yet found. The database that the DRT-1231 retry wrote is clean (747 nets without
-       wires: exactly the change's own and the stopped net). The suspect is the threshold
-       swap, which detaches every wire, swaps masters and attaches the wires again (a swap
-       with the wires in place stopped the session in the global router's dirty-net
-       tracking).
+     - Not yet found. The database that the DRT-1231 retry wrote has no wire left by the
+       stopped pass (747 nets without wires: exactly the change's own and the stopped net).
+       The threshold swap is cleared: on run 13's final database, detaching every wire,
+       swapping seven masters and attaching the wires again wrote a DEF equal to the first
+       apart from the seven masters. The other step that run 13 did not have is the routing
+       in a new session on the database that the stopped session wrote, whose pin access
+       and guides that session had already handled; it is the remaining suspect, not
+       confirmed by a run.
      - sign-off's ``lvs`` and ``drc``

@@ -1033,13 +1033,15 @@ Three steps of the change answer misses that only the routed database shows (run
   routes the two trunk nets again. At 32 nm each of the two trunk wires (about 96 um) has
   about 1.1 kohm, and the trunk is expected to gain some 10 ps; the tree stage is to carry
   the same rule in the next full run.
-- Setup on extracted wires. Run 14 repaired setup after routing by threshold swaps alone
-  (``repair_timing -sequence vt_swap``), keeping every outline and pin shape, with the wires
-  detached around the swap (a swap with them in place stopped the session in the global
-  router). It took setup from -11.5 to +11.5 ps with 31 cells, and sign-off's setup passed in
-  every mode and corner; but that database failed the routing, DRC and LVS checks across the
-  die where the router had counted no violation (design review T-7), so the step is left
-  out of the flow until a swap that keeps the wires in place is found.
+- Setup on extracted wires. After routing the change extracts the new wires and repairs
+  setup again by threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps margin). A
+  swapped cell keeps its outline and every pin shape, so no wire changes and the extraction
+  stays valid; a swap to another drive strength, whose pins differ, is taken back (the
+  repair chose AO32x1 to AO32x2 once). The wires are detached around the swap, since a swap
+  with them in place stopped the session in the global router; on run 13's final database
+  the DEF written after detaching, swapping and attaching equals the one before, apart from
+  the swapped masters. In run 14 it took setup from -11.5 to +11.5 ps with 31 cells, and
+  sign-off's setup passed in every mode and corner.
 
 Power grid
 ==========

@@ -148,14 +148,16 @@ Diagnosis
 - Clock slew, trunk rule and setup are closed at their causes as the change can reach them:
   ``clocks`` passes, no M6.W.3 marker remains, and setup passed after the threshold swap.
 - Routing, DRC and LVS. The router ended with 0 violations, and the database that the
-  DRT-1231 retry wrote is clean (747 nets without wires, exactly the change's own and the
-  stopped net, so the stopped pass left nothing in it). What follows the routing is the same
-  as in run 13 (antennas, fill, extraction) except the threshold swap, which detaches every
-  wire, swaps 31 masters and attaches the wires again. The second round tried above read a
-  database that had been through the same swap and began its routing with 2.59 million
-  violations and ``Error2: bp.y() >= ep.y()`` lines. The swap is therefore the suspect, by
-  reasoning; it is not confirmed by a run without it. The flow at ``7047685`` leaves it out
-  (design review T-7).
+  DRT-1231 retry wrote has no wire from the stopped pass (747 nets without wires, exactly the
+  change's own and the stopped net). What follows the routing is the same as in run 13
+  (antennas, fill, extraction) except the threshold swap, which detaches every wire, swaps
+  masters and attaches the wires again. A test clears it: on run 13's final database the
+  DEF written after detaching every wire, swapping seven masters by the same repair and
+  attaching the wires again equals the DEF written before, apart from the seven masters
+  (and a detach and attach alone changes nothing). The other step that run 13 did not have
+  is routing in a new session on the database that the stopped session wrote; the second
+  round tried above also read a database made that way, and began with 2.59 million
+  violations. That is the remaining suspect, not confirmed by a run (design review T-7).
 - Hold and slew. The nets that the split rewired were estimated from placement, and the
   routed ones came out slower: the moved leaf buffers' input wires (in the first attempt,
   ``clkbuf_leaf_11_core_clk_regs`` took
@@ -164,9 +166,10 @@ Diagnosis
   cell: the first flop of chain 6 sits on a leaf 51 ps later than the port's reference
   register, and the repair's estimate showed it met (design review T-6).
 
-Not done: the own checks of ``make checks`` were still running when the session's work was
-landed (see below for what had finished), the hand-off views of this run were not checked,
-and no run of the flow at ``7047685`` exists.
+Not done: the own checks of ``make checks`` were still running when the work was landed
+(see below for what had finished), and the hand-off views of this run were not checked. The
+flow at ``7047685`` left the swap out on the first suspicion; ``7047685`` was taken back after
+the test above, so the flow at the head of the repository is run 14's.
 
 Own checks
 ----------

@@ -40,10 +40,10 @@ driver), `ir` and `rtl`, with setup met in every mode and corner and the M6.W.3 
 first flop of chain 6, -8.6 ps at FF on nine endpoints behind split clock nets), `electrical`
 (six scan-enable pins at 325.5 ps against 320 ps), and `routing`, `drc` and `lvs` across the
 die (about 42,000 routing markers, nine M2 shapes missing from the GDS) on a database whose
-router had counted no violation. The suspect of the last three is the change's
-post-route threshold swap, which detaches and re-attaches every wire; the flow at `7047685`
-leaves it out and has not run since. Run 14's figures are in its record and in
-[signoff/pending](signoff/pending).
+router had counted no violation. The cause of the last three is not found: a test clears
+the change's post-route threshold swap, and the remaining suspect is the routing retry in a
+new session after DRT-1231, new in this run. Run 14's figures are in its record and in
+[signoff/pending](signoff/pending); the flow at the head of the repository is run 14's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,13 +89,12 @@ checked, and not rebuilt by a second `make views`; manifest in
 (329.9 ps) and the skew (68.8 ps) on extracted wires. Open, each with its row in
 `signoff/pending` (rows of run 14, the latest sign-off):
 
-- Setup: run 13 ended at -10.3 ps at SS on three write-data pins of the workspace macro. Run
-  14's post-route threshold swap met setup everywhere, but is left out since (below); without
-  it the change ends at -11.5 ps on extracted wires.
+- Setup: run 13 ended at -10.3 ps at SS on three write-data pins of the workspace macro; run
+  14's post-route threshold swap met setup in every mode and corner (+11.5 ps at SS).
 - Layout after run 14's change: sign-off's `routing` (Min_Area and Corner_Spacing on M2 to
   M7), `drc` (V1.M2.EN.2, M2.S.6, M3.S.6 and others) and `lvs` (nine M2 shapes that the GDS
-  lacks) fail, where run 13 passed them and the router had counted no violation. The
-  threshold swap is the suspect and is left out of the flow; not yet confirmed by a run.
+  lacks) fail, where run 13 passed them and the router had counted no violation. Cause not
+  found (design review T-7).
 - Hold after run 14's change: -12.6 ps at SS on `scan_in[6]` to `u_builder.ring[90]` (the
   first flop of chain 6, clocked 51 ps after the port's reference register) and -8.6 ps at
   FF on nine endpoints behind clock nets that the change split; its estimates of the moved
