@@ -483,7 +483,8 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - Routing runs in a new session for each attempt (``flow/eco_route.tcl``), and an
        attempt stopped by DRT-1231 writes the database back with a retry marker.
      - run 14: the first attempt stopped at 30% of its first pass with DRT-1231 on
-       ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s
+       ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s. Whether
+       the layout damage of T-7 comes from this path is open
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
