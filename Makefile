@@ -84,23 +84,34 @@ ECO_MAKE = $(patsubst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW_MAKE))
 eco: route
 	$(MAKE) $(ECO_RESULTS)/6_1_fill.odb
 
-# Routing runs in a new session for each attempt: an attempt that the router
-# stops with DRT-1231 leaves a retry marker and the database with those nets
-# unrouted. The typical-corner clock slews are read in a session of their own,
-# which loads the typical Liberty and the timer views of
-# checks/timing_session.tcl.
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/eco_common.tcl flow/eco_spef_filter.py checks/timing_session.tcl
-	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_slew
-	ECO_SOURCE=$(CURDIR)/$< $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@rm -f $(ECO_RESULTS)/5_4_eco_retry; \
+# The change runs in two rounds, each in sessions of its own: the extraction
+# of the routed database, the repair (round 1 also splits the clock nets that
+# eco_clock_slew.tcl lists, in a session with the typical Liberty and the
+# timer views of checks/timing_session.tcl) and the routing. Round 2 repairs
+# what round 1's extracted wires show. A last session swaps thresholds on the
+# extracted wires of round 2. Routing runs in a new session for each attempt:
+# an attempt that the router stops with DRT-1231 leaves a retry marker and the
+# database with those nets unrouted.
+ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	for attempt in 1 2 3; do \
-	  if $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then exit 0; fi; \
-	  test -e $(ECO_RESULTS)/5_4_eco_retry || exit 1; \
-	  rm $(ECO_RESULTS)/5_4_eco_retry; \
-	done; \
-	echo "engineering change: routing still stopped after three attempts"; exit 1
+	  if ECO_ROUND=$(1) $(call ECO_RUN,eco_route,5_4_eco$(1)_route_$$attempt); then break; fi; \
+	  test -e $(ECO_RESULTS)/5_4_eco$(1)_retry || exit 1; \
+	  rm $(ECO_RESULTS)/5_4_eco$(1)_retry; \
+	  test $$attempt -lt 3 || { echo "engineering change: routing still stopped after three attempts"; exit 1; }; \
+	done
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
+		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_common.tcl flow/eco_spef_filter.py checks/timing_session.tcl
+	ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco_extract,5_4_eco_extract)
+	ECO_SOURCE=$(CURDIR)/$< $(call ECO_RUN,eco_clock_slew,5_4_eco_clock_slew)
+	ECO_ROUND=1 ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco,5_4_eco1)
+	@$(call ECO_ROUTE,1)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco1_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco1.spef $(call ECO_RUN,eco_extract,5_4_eco1_extract)
+	ECO_ROUND=2 ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco1_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco1.spef $(call ECO_RUN,eco,5_4_eco2)
+	@$(call ECO_ROUTE,2)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_extract,5_4_eco2_extract)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_vt,5_4_eco_vt)
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name

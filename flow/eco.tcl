@@ -11,10 +11,9 @@ source [file join [file dirname [info script]] eco_common.tcl]
 step_done load
 
 # Extracted parasitics
-# They are extracted in a session of their own (eco_extract.tcl): after an
-# extraction in this session the detailed router tore up and rerouted every
-# net.
-set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+# They are extracted in a session of their own (eco_extract.tcl), since the
+# extraction changes the wires of the database.
+set routed_spef $::env(ECO_SPEF)
 read_extracted $routed_spef
 step_done parasitics
 
@@ -63,7 +62,7 @@ foreach net [$block getNets] {
 # registers over 20 x 28 um, had 112 ps at TT against the specification's
 # 60 ps.
 set split_file $::env(RESULTS_DIR)/5_4_eco_clock_slew.txt
-if {![file readable $split_file]} {
+if {$::eco_round == 1 && ![file readable $split_file]} {
   utl::error FLW 62 "clock slew list $split_file not found (eco_clock_slew.tcl)"
 }
 proc centre_of {iterms} {
@@ -137,8 +136,13 @@ proc split_clock_net {block net} {
 }
 set ::eco_estimated {}
 set split_nets {}
-set file [open $split_file]
-foreach line [split [read $file] "\n"] {
+set lines {}
+if {$::eco_round == 1} {
+  set file [open $split_file]
+  set lines [split [read $file] "\n"]
+  close $file
+}
+foreach line $lines {
   if {[string trim $line] eq ""} continue
   # Names keep their backslashes, so the line is not read as a Tcl list.
   if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name slew]} {
@@ -152,7 +156,6 @@ foreach line [split [read $file] "\n"] {
   utl::report "ECO: clock net $name ($slew ps at TT) split into $kept and $moved sinks"
   lappend split_nets $name
 }
-close $file
 global_connect
 step_done clock_slew
 
@@ -195,11 +198,11 @@ utl::report "ECO: [llength $forced] trunk nets to route again ([join $forced {, 
 # stand for them otherwise. In run 14's first attempt, read with the rest, they hid hold at
 # -9.2 ps at FF behind a split leaf and 343 ps of slew on scan-enable pins of
 # copied gates, both shown as met before routing.
-set names_file $::env(RESULTS_DIR)/5_4_eco_estimated.txt
+set names_file [eco_file _estimated.txt]
 set names [open $names_file w]
 puts $names [join [dict keys $::eco_estimated] "\n"]
 close $names
-set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+set kept_spef [eco_file _kept.spef]
 utl::report [exec python3 [file join [file dirname [info script]] eco_spef_filter.py] $routed_spef $kept_spef $names_file]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -placement
@@ -313,5 +316,5 @@ if {$::eco_touched > 0} {
 
 # Routing goes on in sessions of their own (eco_route.tcl), so that a
 # router stopped by an error is never called again in the same session.
-write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+write_db [eco_file _grt.odb]
+write_sdc -no_timestamp [eco_file _grt.sdc]

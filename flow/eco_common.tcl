@@ -1,5 +1,16 @@
 # Engineering change: steps shared by its sessions
 
+# Files of each round
+# Round 1 splits clock nets and repairs on estimates; round 2 repairs what the
+# extracted wires of round 1 show.
+set ::eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+if {$::eco_round ni {1 2}} {
+  utl::error FLW 70 "ECO_ROUND must be 1 or 2, not $::eco_round"
+}
+proc eco_file {name} {
+  return $::env(RESULTS_DIR)/5_4_eco$::eco_round$name
+}
+
 # Wall time and peak memory of each step
 set ::step_start [clock seconds]
 proc step_done {name} {

@@ -2,15 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+source [file join [file dirname [info script]] eco_common.tcl]
+read_db [eco_file _grt.odb]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_common.tcl]
 step_done load
 
 # Detailed routing
 # The flow's detailed routing settings, with this stage's reports
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_4_eco${::eco_round}_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -67,8 +67,8 @@ proc route_or_retry {route_args} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-  set marker [open $::env(RESULTS_DIR)/5_4_eco_retry w]
+  write_db [eco_file _grt.odb]
+  set marker [open [eco_file _retry] w]
   puts $marker [dict keys $nets]
   close $marker
   error "detailed routing stopped with DRT-1231: wires of [dict size $nets] nets removed ([lrange [dict keys $nets] 0 4]), to be routed again in a new session"
@@ -94,7 +94,7 @@ if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_
     incr rounds
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco${::eco_round}_antennas.log
 if {![design_is_routed]} {
   error "ECO: design has unrouted nets"
 }
@@ -111,84 +111,6 @@ global_connect
 check_placement
 step_done fill
 
-# Figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $eco_spef
-read_extracted $eco_spef
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_figures "after the change, extracted"
-step_done final_timing
-
-# Setup on extracted wires, by threshold voltage alone
-# Nets rerouted by the change can come out slower than their estimate (run 13:
-# +5.1 ps estimated, -10.3 ps at sign-off). A cell swapped for a twin with the
-# same outline and the same pin shapes keeps every wire as routed, so the
-# extracted parasitics stay valid. The repair's swap can also pick another
-# drive strength: a swap whose pins differ is taken back. The wires are
-# detached around the repair, since a cell swap on a net with wires stops
-# the session in the global router (as in eco.tcl).
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-proc same_footprint {a b} {
-  return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
-    && [pin_shapes $a] eq [pin_shapes $b]}]
-}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-set wires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    dict set wires [$net getName] $wire
-  }
-}
-repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
-set swapped 0
-set undone 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    utl::error FLW 66 "threshold swap added cell $name"
-  }
-  set before [dict get $masters $name]
-  set after [$inst getMaster]
-  if {$before eq $after} continue
-  if {[same_footprint $before $after]} {
-    incr swapped
-  } else {
-    utl::report "ECO: swap of $name ([$before getName] -> [$after getName]) taken back, pins differ"
-    $inst swapMaster $before
-    incr undone
-  }
-}
-if {[dict size $masters] != [llength [$block getInsts]]} {
-  utl::error FLW 68 "threshold swap removed cells"
-}
-dict for {name wire} $wires {
-  $wire attach [$block findNet $name]
-}
-utl::report "ECO: $swapped cells swapped with wires unchanged, $undone swaps taken back"
-if {$swapped || $undone} {
-  report_figures "after the threshold swap, extracted"
-}
-step_done vt_swap
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_grt.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The routed database, written before any extraction (eco_extract.tcl)
+write_db [eco_file _route.odb]
+file copy -force [eco_file _grt.sdc] [eco_file _route.sdc]
