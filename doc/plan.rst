@@ -995,25 +995,34 @@ Detailed routing stops after 20 passes, so that a route that cannot mend its las
 still reaches a GDS and sign-off, which then reports them.
 
 An engineering change runs on the routed database before the final report and GDS
-(``make eco``, part of ``make finish``). It extracts the routed wires in a session of its
-own, reads the flow's constraints, and repairs slew, capacitance and fanout, then setup
-(bounded at 150 iterations) and hold with a 10 ps margin, at both corners. Changed nets are
-estimated from their placement while the others keep their extracted parasitics. New and
-resized cells are legalised with every other cell held in place. Only the touched nets lose
-their wires and are routed again, globally and then in detail with the flow's settings. The
-detailed router keeps every other wire, but its first passes still visit the
-whole die (25 minutes for the first pass at 14 threads on run 12's database), so the stage
-skips routing when the repair changed nothing. The result is the ``eco`` variant's database,
-from which the final report, the GDS and sign-off are taken. ``make eco ECO_REPAIR=0`` takes
-the routed database through the stage without repair, for figures before any change.
+(``make eco``, part of ``make finish``), in two rounds. Each round reads the routed database
+and its extracted parasitics, reads the flow's constraints, and repairs slew, capacitance and
+fanout (10% inside the limits, ``SLEW_MARGIN`` 10), then setup (bounded at 150 iterations)
+and hold with a 10 ps margin, at both corners. Changed nets are estimated from their
+placement while the others keep their extracted parasitics. New and resized cells are
+legalised with every other cell held in place. Only the touched nets lose their wires and are
+routed again, globally and then in detail with the flow's settings. The detailed router keeps
+every other wire, but its passes still visit the whole die (about 35 minutes at 14 threads),
+so a round skips routing when its repair changed nothing. Round 1 also makes the clock split
+and the trunk rule below. Round 2 repairs what round 1's routed and extracted wires show, so
+that only the few cells that it adds itself are estimated. A last session swaps thresholds
+on round 2's extracted wires and writes the ``eco`` variant's database, from which the final
+report, the GDS and sign-off are taken. ``make eco ECO_REPAIR=0`` takes the routed database
+through the stage without repair, for figures before any change.
 
-The nets that the clock split and the trunk rule below rewire are left out of the copy of
-the extracted parasitics that the change reads over its estimate (``flow/eco_spef_filter.py``),
-so that they keep their placement estimate like the nets that the repair changes. Read with
-the rest, they kept the parasitics of their old pins: in run 14's first attempt the repair
-then saw hold at +10.0 ps and every slew met, and the routed result had hold at -9.2 ps at FF
-and 343 ps of slew on scan-enable pins of copied gates. The repair also keeps slew 10% inside
-its limit (``SLEW_MARGIN`` 10). Run 14 shows both still short (``runs/14_eco_signoff.rst``).
+Extraction runs only in sessions that write a SPEF and no database (``flow/eco_extract.tcl``),
+because it reorders the wires of the database it works on and drops the detailed router's
+min-area patches. Run 14 extracted in its routing session and then wrote the database, whose
+layout lost its patches and failed routing, DRC and LVS at sign-off (design review T-7).
+
+The nets that the clock split and the trunk rule rewire are left out of the copy of the
+extracted parasitics that round 1 reads over its estimate (``flow/eco_spef_filter.py``), so
+that they keep their placement estimate like the nets that the repair changes. Read with the
+rest, they kept the parasitics of their old pins. Even so, in run 14 (one round) the parent
+clock nets of the split drivers and the scan-enable nets of the copied gates came out slower
+once routed than estimated: hold at -12.6 ps at SS on ``scan_in[6]`` and 325.5 ps of slew on
+six scan-enable pins. On run 14's result, a round 2 found one slew miss and 60 hold misses
+and mended them with 52 cells.
 
 Three steps of the change answer misses that only the routed database shows (run 13):
 
@@ -1033,8 +1042,8 @@ Three steps of the change answer misses that only the routed database shows (run
   routes the two trunk nets again. At 32 nm each of the two trunk wires (about 96 um) has
   about 1.1 kohm, and the trunk is expected to gain some 10 ps; the tree stage is to carry
   the same rule in the next full run.
-- Setup on extracted wires. After routing the change extracts the new wires and repairs
-  setup again by threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps margin). A
+- Setup on extracted wires. The last session repairs setup on round 2's extracted wires by
+  threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps margin). A
   swapped cell keeps its outline and every pin shape, so no wire changes and the extraction
   stays valid; a swap to another drive strength, whose pins differ, is taken back (the
   repair chose AO32x1 to AO32x2 once). The wires are detached around the swap, since a swap
