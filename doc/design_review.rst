@@ -483,8 +483,9 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - Routing runs in a new session for each attempt (``flow/eco_route.tcl``), and an
        attempt stopped by DRT-1231 writes the database back with a retry marker.
      - run 14: the first attempt stopped at 30% of its first pass with DRT-1231 on
-       ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s. Whether
-       the layout damage of T-7 comes from this path is open
+       ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s. The
+       new-session routing is cleared of T-7: run again alone on the database that the stopped
+       attempt wrote, it kept every min-area patch (138,555 in its DEF)
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
@@ -537,13 +538,15 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        split leaf ``clknet_leaf_11_core_clk_regs`` and up to 343 ps of slew on 15
        scan-enable pins.
      - medium
-     - open
+     - fixed
      - The rewired nets are left out of the parasitics read over the estimate, and slew is
-       repaired 10% inside its limit. Run 14 still ends at -12.6 ps of hold at SS on
+       repaired 10% inside its limit. Run 14 still ended at -12.6 ps of hold at SS on
        ``scan_in[6]`` to the first flop of chain 6, -8.6 ps at FF on nine endpoints, and
-       325.5 ps on six scan-enable pins: the placement estimate of the moved clock buffers'
-       and the scan-enable nets' wires stays short of the routed ones.
-     - sign-off's ``slack`` and ``electrical``
+       325.5 ps on six scan-enable pins: the placement estimate of the split drivers' parent
+       nets and of the scan-enable nets stays short of the routed wires. A second round of
+       repair now reads the first round's extracted wires (on run 14's result: one slew miss
+       and 60 hold misses, mended with 52 cells).
+     - run 16, sign-off's ``slack`` and ``electrical``
    * - T-7
      - Run 14's final database has nine M2 wires or vias that its GDS lacks (KLayout joined
        short path segments while reading the DEF) and thousands of new spacing and
@@ -552,13 +555,12 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        ``Error2: bp.y() >= ep.y()`` lines. Run 13's database, without the threshold swap, had
        none of this.
      - high
-     - open
-     - Not yet found. The database that the DRT-1231 retry wrote has no wire left by the
-       stopped pass (747 nets without wires: exactly the change's own and the stopped net).
-       The threshold swap is cleared: on run 13's final database, detaching every wire,
-       swapping seven masters and attaching the wires again wrote a DEF equal to the first
-       apart from the seven masters. The other step that run 13 did not have is the routing
-       in a new session on the database that the stopped session wrote, whose pin access
-       and guides that session had already handled; it is the remaining suspect, not
-       confirmed by a run.
-     - sign-off's ``lvs`` and ``drc``
+     - fixed
+     - The routed database had lost the detailed router's min-area patches: 165 patch
+       rectangles in its DEF against 138,455 in the flow's routed database. Routing the
+       stopped attempt's database again in a new session kept them (138,555), and extracting
+       that result and writing its DEF dropped them (165), with or without the threshold
+       swap's detach and attach. Run 14's routing session extracted for the threshold swap
+       and then wrote its database, where run 13's session had written its database before
+       extracting. Extraction now runs only in sessions that write a SPEF and no database.
+     - run 16, sign-off's ``routing``, ``lvs`` and ``drc``
