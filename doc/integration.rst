@@ -19,7 +19,10 @@ SRAM views (SRAM timing and power, and the drop that follows from that power) ar
 The notes and the views will be refreshed from the release run. Run 14
 (``runs/14_eco_signoff.rst``) changed only the engineering change and failed sign-off on a
 damaged layout (routing, DRC, LVS), so none of its files is handed off; the views stay run
-13's.
+13's. Run 16 (``runs/16_closure_signoff.rst``), from a clean checkout, passed every sign-off
+check apart from pending rows of run 14 under which nothing failed any more (setup +3.1 ps,
+hold +3.9 ps, routing, DRC and LVS clean); its views have not been made, so the views and
+the figures here are still run 13's.
 
 Hand-off views
 ==============

@@ -1614,7 +1614,7 @@ The figures below were measured on the runs named in runs/.
      - 52.2 ps at SS, 41.2 ps at FF, every gated pin late (run 13)
    * - port registers against their mean arrival
      - ≤ 30 ps
-     - 33.8 ps at SS (run 13, sign-off's port skew)
+     - 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in ``func`` and ``bist`` (run 16, sign-off's port skew)
    * - hold delay cells
      - about 6,000
      - 7,091, of them 122 at SRAM inputs (0.06 a pin) (run 13)

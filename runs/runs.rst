@@ -133,3 +133,11 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - -12.6
      - router 0 violations; sign-off's routing, DRC and LVS fail (T-7)
      - 26,688 (cells 11,619)
+   * - `16 <16_closure_signoff.rst>`_
+     - ``f18bcf7`` from a clean checkout, empty build folder
+     - GDS and the full sign-off run: SIGNOFF FAIL on stale pending rows only
+     - +3.1
+     - 0
+     - +3.9
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,695 (cells 11,626)

@@ -8,7 +8,7 @@ Zstandard literals section (header, tree description, jump table and four bitstr
 block at 1.0 GHz with 13 SRAMs, taken from SystemVerilog to GDS through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed layout of run 13](runs/13_final.png)
+![Routed layout of run 16](runs/16_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is
 [doc/interface.rst](doc/interface.rst), and the review findings with their coverage are in
@@ -25,31 +25,20 @@ finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-The table's figures come from run 13, a `make signoff` from a clean checkout of `a36c82a`
-(fast-forwarded to `8fc8512` while it routed, which changed only the engineering-change
-script and the finish target), unless the row says otherwise. It reached a GDS and the verdict
-`SIGNOFF FAIL`: 23 checks pass, among them `rtl`, `routing`, `lvs` and `gatesim`. `slack` and
-`drc` fail, and `clocks` is open on the pending row it had then. Figures that rest on the typical-only SRAM views are estimates.
-
-Run 14 ([runs/14_eco_signoff.rst](runs/14_eco_signoff.rst)) changed only the engineering
-change on run 13's routed database (same flow inputs, so the earlier stages were taken from
-run 13) against run 13's three misses, and ended `SIGNOFF FAIL` too: 23 checks pass, among
-them `clocks` (worst clock slew at TT now under 60 ps: 35 clock nets split by a copy of their
-driver), `ir` and `rtl`, with setup met in every mode and corner and the M6.W.3 markers gone
-(trunk rule at a legal width). It fails `slack` on hold (-12.6 ps at SS on `scan_in[6]` to the
-first flop of chain 6, -8.6 ps at FF on nine endpoints behind split clock nets), `electrical`
-(six scan-enable pins at 325.5 ps against 320 ps), and `routing`, `drc` and `lvs` across the
-die (about 42,000 routing markers, nine M2 shapes missing from the GDS) on a database whose
-router had counted no violation. The cause of the last three is not found: a test clears
-the change's post-route threshold swap, and the remaining suspect is the routing retry in a
-new session after DRT-1231, new in this run. Run 14's figures are in its record and in
-[signoff/pending](signoff/pending); the flow at the head of the repository is run 14's.
+Run 16 ([runs/16_closure_signoff.rst](runs/16_closure_signoff.rst)) is a `make signoff`
+from a clean checkout of `f18bcf7` with an empty build folder, through the engineering change
+in two rounds. Its sign-off run passed 23 checks, among them `clocks`, `ir`, `rtl`, `equiv`
+and `gatesim`; the other five (`routing`, `drc`, `lvs`, `slack`, `electrical`) failed only on
+run 14's pending rows, under which nothing failed any more. `32e80d9` removes those rows; the
+verdict of sign-off on the same database at that commit is in the run's record. Rows marked
+13 keep run 13's figures where run 16's own checks have not run yet. Figures that rest on
+the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup slack 0 or more | **-10.3 ps** at SS in `func` and `bist`, 3 endpoints, -13.1 ps in all: `u_builder.head[4]` to the workspace macro's write data (sign-off) | [13](runs/13_clean_signoff.rst) |
-| hold | 0 ps or more at every corner | +10.1 ps at FF, +13.8 ps at SS, in every mode (sign-off) | [13](runs/13_clean_signoff.rst) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no data pin over 320 ps (sign-off's slew items pass); **113 clock pins over 60 ps at TT**, worst 112.0 ps at `u_workspace.u_collar.expected_one` | [13](runs/13_clean_signoff.rst) |
+| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps, worst of every mode and corner (sign-off) | [16](runs/16_closure_signoff.rst) |
+| hold | 0 ps or more at every corner | +3.9 ps, worst of every mode and corner (sign-off) | [16](runs/16_closure_signoff.rst) |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over its limit (sign-off's `electrical` items pass); worst clock pin 51.9 ps at TT | [16](runs/16_closure_signoff.rst) |
 | `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 | bench `+test=workload` |
 | full sections that overflow a stream, back to back | at most 2,600 | about 2,482 | simulation of the review case F-2, `dd8fcc1` |
 | cells | about 50,000 (limit 100,000) | 75,507 at synthesis, 81,347 routed (taps, decap and fill left out) | [13](runs/13_clean_signoff.rst) |
@@ -57,20 +46,20 @@ new session after DRT-1231, new in this run. Run 14's figures are in its record 
 | insertion delay | at most 350 ps | 329.9 ps in `func` and `bist`, 328.2 ps in `shift` at SS; 235.1 ps at FF | [13](runs/13_clean_signoff.rst), own check, extracted |
 | skew, SRAM clock pins included | at most 80 ps | 68.8 ps at SS, 57.2 ps at FF | same |
 | SRAM clock pins against the registers that drive them | within 20 ps | **52.2 ps** at SS, **41.2 ps** at FF; every gated SRAM pin late | same |
-| port registers against their mean arrival | within 30 ps | **33.8 ps** at SS (sign-off's port skew; its `clocks` limit of 50 ps passes) | [13](runs/13_clean_signoff.rst) |
+| port registers against their mean arrival | within 30 ps | 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew) | [16](runs/16_closure_signoff.rst) |
 | SLVT share | at most 35% of cells | 6.3% | [13](runs/13_clean_signoff.rst) |
 | scan | 16 chains within one flop | 16 chains of 820 and 821, shifted through on the final netlist | [13](runs/13_clean_signoff.rst) |
 | hold delay cells | about 6,000 | 7,091, of them 122 at SRAM inputs | [13](runs/13_clean_signoff.rst) |
-| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.31% on VSS at 72.9 mW (estimate: typical-only SRAM views), sign-off's drop items pass | [13](runs/13_clean_signoff.rst) |
+| IR drop | at most 2.4% at simulated power | sign-off's drop items pass at 73.2 mW (estimate: typical-only SRAM views); run 13: 1.37% on VDD, 1.31% on VSS at 72.9 mW | [16](runs/16_closure_signoff.rst) |
 | power | | 72.9 mW (sign-off, estimate); run 07: 101.3 mW before clock gating | [13](runs/13_clean_signoff.rst) |
-| routing, DRC, LVS | clean | sign-off's routing check and LVS pass; **DRC fails on 2 markers of M6.W.3** at (84.94, 50.77) um (the deck's raw output lists 128,257 markers of rules that stock blocks break as well, which sign-off does not count) | [13](runs/13_clean_signoff.rst) |
+| routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` find nothing under their items (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) | [16](runs/16_closure_signoff.rst) |
 | gate-level simulation, equivalence | passing | pass; the gate-level simulation plays the bench's BIST runs (`+test=bist`, the run with a stuck bit in every macro type, `+test=bist_stalls`) on the final netlist, so memory BIST of all 13 SRAMs passed there | [13](runs/13_clean_signoff.rst) |
 | netlist against RTL (`rtl`) | proved | proved: sign-off's `rtl` check passes on the final netlist | [13](runs/13_clean_signoff.rst) |
 | clock gating | register banks and SRAM clocks gated, one ICG level | 309 ICGs; 11,489 of 13,091 flops (87.8%) and 17 of 17 SRAM clock pins behind one ICG, none behind two | `make synth` at `c1f9a38`, and the floorplan check of `040dea9` on its placed database |
 | bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; coverage and mutants pass (sign-off) | [13](runs/13_clean_signoff.rst) |
 | power virus | draws the most standard-cell power of the bench runs | 19.39 mW against at most 17.83 mW for the other 11 runs (estimate; not run again on the gated netlist) | [07](runs/07_clean_signoff.rst) |
 
-Misses are in bold. [signoff/pending](signoff/pending) holds the rows of run 14, the latest sign-off.
+Misses are in bold. [signoff/pending](signoff/pending) holds one own row, the SRAM clock offset.
 
 ## Status
 
@@ -78,36 +67,23 @@ The flow runs from RTL to GDS with its own hooks: scan chains stitched after glo
 placement and again along the built tree, a trunk and a tree in which every clock gate is a
 sink, timing repair with the built tree, setup and hold repair at global routing in all three
 modes, routing on M2 to M7 and power on a dense M8 and M9 mesh under a bump array, then an
-engineering change on the routed database before the GDS. Run 13 is the first full sign-off
-with every closure change (`SIGNOFF FAIL`). `make test` passes in CI.
+engineering change on the routed database before the GDS, in two rounds. Run 16 is the
+first full run from a clean checkout in which every sign-off check passes apart from pending
+rows left over from run 14. `make test` passes in CI.
 
-The block is not signed off. Against run 07, run 13 closes hold in every mode, data slew,
-the netlist's match with the RTL, the hand-off views (made from the files that sign-off read,
-checked, and not rebuilt by a second `make views`; manifest in
-[runs/13_views_manifest.txt](runs/13_views_manifest.txt)), the drop
-(1.37% and 1.31% at 72.9 mW against 8.41% and 8.54% at 101.3 mW), the insertion delay
-(329.9 ps) and the skew (68.8 ps) on extracted wires. Open, each with its row in
-`signoff/pending` (rows of run 14, the latest sign-off):
+The block is signed off only by a `SIGNOFF PASS` at `32e80d9` or later, whose verdict is in
+run 16's record when it is in; the own checks and the hand-off views of run 16 have not run
+yet, so the views and the own-check rows of the table are run 13's. Against run 07, run 16
+closes setup and hold in every mode, data and clock slew, routing, DRC and LVS, the
+netlist's match with the RTL and the drop; run 13 closed the insertion delay (329.9 ps) and
+the skew (68.8 ps) on extracted wires. Open:
 
-- Setup: run 13 ended at -10.3 ps at SS on three write-data pins of the workspace macro; run
-  14's post-route threshold swap met setup in every mode and corner (+11.5 ps at SS).
-- Layout after run 14's change: sign-off's `routing` (Min_Area and Corner_Spacing on M2 to
-  M7), `drc` (V1.M2.EN.2, M2.S.6, M3.S.6 and others) and `lvs` (nine M2 shapes that the GDS
-  lacks) fail, where run 13 passed them and the router had counted no violation. Cause not
-  found (design review T-7).
-- Hold after run 14's change: -12.6 ps at SS on `scan_in[6]` to `u_builder.ring[90]` (the
-  first flop of chain 6, clocked 51 ps after the port's reference register) and -8.6 ps at
-  FF on nine endpoints behind clock nets that the change split; its estimates of the moved
-  clock buffers' wires were short of the routed ones.
-- Slew after run 14's change: six scan-enable pins of `u_fetch.g_lane[1]` gates at 325.5 ps
-  against 320 ps, on a net that the change loaded with gate copies.
-- Clock slew at TT (run 13: 113 pins over 60 ps, worst 112.0 ps) and the M6.W.3 markers
-  (the trunk rule's 64 nm width) are closed by the change in run 14; their causes in the tree
-  stage (clusters of up to 60 registers, the rule's width) are to be fixed there in the next
-  full run.
 - Engineering-change routing: the router stops with DRT-1231 on `net11642`, a net the change
-  did not touch, in every run; the retry in a new session (`flow/eco_route.tcl`) routed to 0
-  violations in run 14.
+  did not touch, in the first round of every run; the retry in a new session
+  (`flow/eco_route.tcl`) routed to 0 violations in runs 14 and 16.
+- The tree stage still leaves 35 clock nets over 52 ps at TT and the trunk rule's 64 nm
+  width; the engineering change mends both (run 16), their causes in the tree stage
+  (clusters of up to 60 registers, the rule's width) are not fixed there.
 - SRAM clock offset: every gated SRAM clock pin lies up to 52.2 ps after the registers that
   drive its macro (limit 20 ps). A second attempt at the tree stage (branch
   `sram-offset-trial`, not merged) reached 22.6 ps at SS with placement parasitics, but
