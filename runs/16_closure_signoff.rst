@@ -80,13 +80,23 @@ of their mean in ``func`` and ``bist`` (255 registers; the plan asks 30 ps), wor
 ``32e80d9`` removes those rows and the own port-register row. The same clone, fast-forwarded
 to ``32e80d9`` (only ``signoff/pending`` and the design review change, so every flow stage
 stayed up to date), ran ``make signoff JOBS=14`` again: sign-off and the own checks on the
-same database. Its verdict is added below when it is in.
+same database. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF PASS fecamp_hle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures (setup +3.1 ps, hold +3.9 ps, 73.2 mW); ``runs/signoff.csv`` holds its
+record.
 
 Own checks
 ----------
 
 The own checks of the first call were stopped after 15 minutes to re-run them in the second
-call; no own-check figure of this run is recorded yet.
+call, which was still running them when this record was written; no own-check figure of this
+run (insertion delay, skew, SRAM offset, scan flush, four-state reset, hold cells, SLVT,
+utilization, power comparison) is recorded, and the hand-off views and the release run
+(``signoff run --release``) have not run on this database.
 
 Layout
 ------

@@ -29,8 +29,8 @@ Run 16 ([runs/16_closure_signoff.rst](runs/16_closure_signoff.rst)) is a `make s
 from a clean checkout of `f18bcf7` with an empty build folder, through the engineering change
 in two rounds. Its sign-off run passed 23 checks, among them `clocks`, `ir`, `rtl`, `equiv`
 and `gatesim`; the other five (`routing`, `drc`, `lvs`, `slack`, `electrical`) failed only on
-run 14's pending rows, under which nothing failed any more. `32e80d9` removes those rows; the
-verdict of sign-off on the same database at that commit is in the run's record. Rows marked
+run 14's pending rows, under which nothing failed any more. `32e80d9` removes those rows, and
+sign-off on the same database at that commit gives **`SIGNOFF PASS`** (28 checks pass). Rows marked
 13 keep run 13's figures where run 16's own checks have not run yet. Figures that rest on
 the typical-only SRAM views are estimates.
 
@@ -71,9 +71,9 @@ engineering change on the routed database before the GDS, in two rounds. Run 16 
 first full run from a clean checkout in which every sign-off check passes apart from pending
 rows left over from run 14. `make test` passes in CI.
 
-The block is signed off only by a `SIGNOFF PASS` at `32e80d9` or later, whose verdict is in
-run 16's record when it is in; the own checks and the hand-off views of run 16 have not run
-yet, so the views and the own-check rows of the table are run 13's. Against run 07, run 16
+Sign-off passes on run 16's database at `32e80d9` (`SIGNOFF PASS`). The own checks, the
+hand-off views and the release run (`signoff run --release`) of run 16 have not run yet, and
+the own SRAM clock-offset row stays open, so release 1.0 is not made; so the views and the own-check rows of the table are run 13's. Against run 07, run 16
 closes setup and hold in every mode, data and clock slew, routing, DRC and LVS, the
 netlist's match with the RTL and the drop; run 13 closed the insertion delay (329.9 ps) and
 the skew (68.8 ps) on extracted wires. Open:
