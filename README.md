@@ -30,7 +30,7 @@ from a clean checkout of `f18bcf7` with an empty build folder, through the engin
 in two rounds. Its sign-off run passed 23 checks, among them `clocks`, `ir`, `rtl`, `equiv`
 and `gatesim`; the other five (`routing`, `drc`, `lvs`, `slack`, `electrical`) failed only on
 run 14's pending rows, under which nothing failed any more. `32e80d9` removes those rows, and
-sign-off on the same database at that commit gives **`SIGNOFF PASS`** (28 checks pass). Rows marked
+sign-off on the same database at that commit gives `SIGNOFF PASS` (28 checks pass). Rows marked
 13 keep run 13's figures where run 16's own checks have not run yet. Figures that rest on
 the typical-only SRAM views are estimates.
 
