@@ -141,3 +141,11 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - +3.9
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,695 (cells 11,626)
+   * - `17 <17_release.rst>`_
+     - ``dc5912a`` from a clean checkout, empty build folder
+     - GDS and the full sign-off run: SIGNOFF PASS
+     - +3.1
+     - 0
+     - +3.9
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,695 (cells 11,626)

@@ -1,0 +1,138 @@
+Run 17: the release run from a clean checkout
+=============================================
+
+``make signoff JOBS=14`` in a clean clone of ``dc5912a`` with an empty build folder. The
+flow ran from synthesis to GDS in 2 h 26 min and sign-off took 18 min. The commits after run
+16's ``f18bcf7`` change only the pending list, the documents and ``runs/``, so the flow's
+inputs hash the same as run 16's. At the same thread count every stage repeated run 16's
+counts: the router's violations pass by pass, the cells and nets of both rounds of the
+engineering change and the 13 threshold swaps. The stages took longer than in run 16
+because a trial of the tree stage (below) ran beside them on four threads.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min 30 s
+     - 75,494 cells
+   * - floorplan, placement
+     - 13 min 30 s
+     -
+   * - clock tree and repair
+     - 12 min 40 s
+     -
+   * - global route and repair
+     - 12 min 24 s
+     -
+   * - detailed route
+     - 37 min 36 s
+     - 26,458, 3,646, 2,656, 64, 4, 4, 0 violations; peak 37.6 GB
+   * - change, round 1
+     - 34 min
+     - 344 cells added, 746 nets touched; the first routing attempt stopped with DRT-1231 on
+       ``net11642``, the second, in a new session, routed to 0 violations
+   * - change, round 2
+     - 22 min
+     - 65 cells added, 137 nets touched; routed to 0 violations in one attempt
+   * - threshold swap
+     - 3 min
+     - extracted: 13 swaps with wires unchanged, setup +3.1 ps, hold +4.0 ps
+   * - final report and GDS
+     - 4 min 30 s
+     -
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 280 s
+   PASS  lvs          7 of 7 items passed, 300 s
+   PASS  ir           2 of 2 items passed, 635 s
+   PASS  gatesim      24 of 24 items passed, 643 s
+   PASS  clocks       15 of 15 items passed, 683 s
+   PASS  drc          3 of 3 items passed, 771 s
+   PASS  routing      6 of 6 items passed, 905 s
+   PASS  rtl          7 of 7 items passed, 1038 s
+   figures: bench_section_cycles=2505 synth_cells=75494 die_area_um2=51315 core_area_um2=49360
+     cell_area_um2=11626 wire_length_um=6.3589e+05 power_mw=73.2 period_ns=1
+     setup_slack_ns=0.003099 hold_slack_ns=0.003904 timed_endpoints=99816
+   SIGNOFF PASS fecamp_hle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote equals run 16's, so ``runs/signoff.csv`` is unchanged.
+Among the items: port registers within 22.6 ps (SS), 25.2 ps (TT) and 27.1 ps (FF) of their
+mean in ``func`` and ``bist`` (255 registers), worst clock slew 51.9 ps at TT (limit 60),
+drop 1.373% on VDD at ``clkbuf_2_1_0_core_clk`` and 1.361% on VSS at ``clkload0`` (limit
+2.4%), and power 73.2 mW in the workload run at SS: 4.6 mW of clock network, 4.5 mW of
+sequential and 4.2 mW of combinational cells, 60.0 mW of macros (Liberty plus the
+specification's figures). Power and drop rest on the typical-only SRAM views and are
+estimates.
+
+SRAM clock offset: a third attempt at the tree stage
+----------------------------------------------------
+
+The own clock check compares each gated SRAM clock pin with every register that drives its
+macro's inputs (limit 20 ps). Runs 13 to 16 place each macro gate at the level of its
+nearest leaf (attempt 1: 52.2 ps at SS, 41.2 ps at FF, extracted). A trial in run 13 sized
+and delayed branches to narrow each macro's driver spread and chose each macro gate at SS
+(attempt 2: 22.6 ps at SS, 28.7 ps at FF, placement parasitics). Both left the cause in
+place: a macro's drivers hang on several register-bank gates' subtrees across the die, so
+they alone spread over 44 to 47 ps.
+
+The third attempt moved the drivers instead. While run 17 routed, the tree stage ran again
+on run 17's placement with a script of its own (a trial in a scratch clone, not merged). It
+takes the 2,879 registers that drive a macro (375 of them drive more than one, and go with
+the macro whose pins they reach most) off their bank gates' subtrees. Each group of up to 32
+registers within 24 um that share a bank gate gets a copy of that gate (same ENA and SE nets,
+so every register still sees exactly one ICG level), placed at the group's centre: 188
+copies, and 63 leaf buffers for ungated drivers. The macro gates and the copies are fed in
+47 regions of up to 12 members within 40 um, each from its own buffer. Every buffer, copy and
+macro gate is then sized so that its arrival lies nearest one target, 326.7 ps at SS and
+228.3 ps at FF, each corner timed on its own.
+
+Copies beside each macro's clock pin, the literal reading of "drivers on the macro's
+branch", were tried first and were worse: the workspace's 868 drivers lie 60 to over 100 um
+from its pin, and each stream buffer has about 540 drivers in two lanes, so their data wires
+put the literal and stream buffers 86 to 119 ps off.
+
+With placement parasitics, run 17's own tree-stage database against the trial on the same
+placement:
+
+.. code-block:: text
+
+                                 run 17, 4_1_cts     attempt 3
+   SRAM offset, SS               50.0 ps             27.9 ps (u_code_table0)
+   SRAM offset, FF               35.1 ps             25.7 ps (u_code_table1)
+   insertion, SS, func and bist  353.0 ps            369.7 ps
+   skew, SS                      62.0 ps             80.6 ps
+   hold cells in the database    6,793               6,830 (62 at SRAM inputs, was 123)
+   setup after the stage, SS     +1.2 ps             -91.1 ps
+
+Six of the 17 pins come within 20 ps. The four code tables stay 21.5 to 27.9 ps off, since
+the builder's 37 write registers drive all four and must meet each of them. The trial also
+breaks the insertion and skew limits: registers that were not moved arrive about 10 ps later
+(median), for a reason not found, and setup fails at ``scan_out[9]`` (the chain restitch,
+which groups flops by clock net, now ends chain 9 far from its pin) and at ``u_lit_buf0``'s
+address pins (a hold cell on a moved driver that also feeds other logic). Routing,
+extraction, sign-off, the scan flush and an equivalence check of the gate copies were not
+run on the trial.
+
+Three attempts have missed the 20 ps, so the item stays in ``signoff/pending`` with run 17's
+figure. What limits it is the placement of each macro's drivers. One pin arrival can lie within
+20 ps of every driver only if the drivers spread over 40 ps or less, and drivers placed 60 to
+100 um apart do not. A placement that groups each macro's drivers, or a register stage beside
+each macro in the RTL, would be needed to meet it.
+
+Own checks, views and the release run
+-------------------------------------
+
+The own checks (``make checks``, inside ``make signoff``) were still running when this
+section was first written. Their results, the views and the release run are added below as
+they finish.
