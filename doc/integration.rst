@@ -10,19 +10,14 @@ one per compression channel. What is seen at the ports, cycle by cycle, is speci
 ``doc/interface.rst``. These notes cover what the top level needs to place, clock, power and
 test the block.
 
-The clock figures come from run 13 (``runs/13_clean_signoff.rst``), the first full sign-off
-with the gated netlist, the dense grid and the rebuilt tree; the other figures still come
-from run 07 (``runs/07_clean_signoff.rst``) unless a table names run 13. Both sign-off
-verdicts are FAIL, so the block is not signed off, and the misses that reach the top level
-are listed under Open items; run 13's misses are in the README and ``signoff/pending``. Figures that rest on the typical-only
-SRAM views (SRAM timing and power, and the drop that follows from that power) are estimates.
-The notes and the views will be refreshed from the release run. Run 14
-(``runs/14_eco_signoff.rst``) changed only the engineering change and failed sign-off on a
-damaged layout (routing, DRC, LVS), so none of its files is handed off; the views stay run
-13's. Run 16 (``runs/16_closure_signoff.rst``), from a clean checkout, passed every sign-off
-check apart from pending rows of run 14 under which nothing failed any more (setup +3.1 ps,
-hold +3.9 ps, routing, DRC and LVS clean); its views have not been made, so the views and
-the figures here are still run 13's.
+The figures come from run 17 (``runs/17_release.rst``), a ``make signoff`` from a clean
+checkout that passed sign-off (``SIGNOFF PASS``), and the views are that run's. Tables that
+name another run keep that run's figures, where run 17 would give the same (the pin
+positions, for example, are identical in runs 13 and 17). One own target is missed, the SRAM
+clock pins against the registers that drive them, so the release is not fully signed off;
+it is listed under Open items and in ``signoff/pending``. Figures that rest on the
+typical-only SRAM views (SRAM timing and power, and the drop that follows from that power)
+are estimates.
 
 Hand-off views
 ==============
@@ -70,9 +65,9 @@ The models are written from ``func.sdc`` with the input drivers left out, becaus
 no derate, so the top level derates the block as one cell. The SDC files source the installed
 sign-off helper (``/opt/signoff/sdc.tcl``) to count budgets from the mean clock arrival.
 
-Run 13's views were made from the final files alone: the views check finds the database and
+Run 17's views were made from the final files alone: the views check finds the database and
 the GDS to be the ones that sign-off read, and a second ``make views`` rebuilds nothing. Its
-manifest is ``runs/13_views_manifest.txt``. Run 07's GDS, by contrast, was merged again after
+manifest is ``runs/17_views_manifest.txt``. Run 07's GDS, by contrast, was merged again after
 sign-off by the old views target and differed from the signed-off one in its record dates.
 
 Outline and pins
@@ -81,10 +76,10 @@ Outline and pins
 The die is 257.526 x 199.26 um (51,315 um2) and the core 253.206 x 194.94 um. Every signal
 pin is a 0.024 x 0.084 um shape on the die edge. The stream pins use the gaps between the
 SRAMs that stand on the west and east edges, so the splitter and the assembler connect on M4
-in bands 3.7 um (west) and 7.2 um (east) tall near mid-height. The bits of a bus are not in
+in bands 3.7 um (west) and 19.4 um (east) tall near mid-height. The bits of a bus are not in
 bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
 
-.. list-table:: Pins (run 07, ``6_final.odb``; x for the south edge, y for the west and east edges, um)
+.. list-table:: Pins (run 17, ``6_final.odb``; x for the south edge, y for the west and east edges, um)
    :header-rows: 1
    :widths: 24 7 6 8 7 20 28
 
@@ -142,15 +137,15 @@ bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
      - 1 each
      - south
      - M5
-     - 169.836, 170.220
+     - 133.164, 133.932
      - registers
    * - ``test_mode``
      - in
      - 1
      - south
      - M5
-     - 204.396
-     - clock multiplexer and scan output gates, 18 loads with no buffer
+     - 212.652
+     - clock multiplexer and scan output gates, through one buffer at the pin
    * - ``s_axis_tdata[31:0]``, ``s_axis_tkeep[3:0]``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``
      - in
@@ -158,7 +153,7 @@ bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
      - west
      - M4
      - 107.340 to 111.084
-     - registers within one or two cell levels
+     - registers; ``s_axis_tvalid`` steers the handshake through two to six cell levels
    * - ``s_axis_tready``
      - out
      - 1
@@ -172,14 +167,14 @@ bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
      - 75
      - east
      - M4
-     - 103.884 to 111.084
+     - 88.236 to 107.628
      - registers
    * - ``m_axis_tready``
      - in
      - 1
      - east
      - M4
-     - 104.172
+     - 107.532
      - register
 
 Port budgets
@@ -241,15 +236,15 @@ Clock
 ``clk`` and ``scan_clk`` enter at the southwest corner, 41.3 um from the west edge, where the
 engine's clock spine ends. They meet in ``hle_clock_mux`` next to the pins, and ``test_mode``
 = 1 selects ``scan_clk``. A trunk on M6 and M7 takes the mux output to the centre of the block,
-and a balanced tree with one clock-gate level spreads from there to 12,971 registers and 17
+and a balanced tree with one clock-gate level spreads from there to 13,125 registers and 17
 SRAM clock pins.
 
 The spine must treat the block as one sink whose insertion delay is the mean arrival at its
 registers. The port budgets count from that arrival, so the splitter and the assembler must be
-clocked at it too. The table gives the figures of run 13 with extracted parasitics, with the
+clocked at it too. The table gives the figures of run 17 with extracted parasitics, with the
 input driver of the sign-off constraints on ``clk``.
 
-.. list-table:: Insertion delay from the clock pin (ps, run 13)
+.. list-table:: Insertion delay from the clock pin (ps, run 17)
    :header-rows: 1
    :widths: 16 10 20 27 27
 
@@ -261,42 +256,42 @@ input driver of the sign-off constraints on ``clk``.
    * - ``func``, ``bist``
      - SS
      - 276.5
-     - 261.0 to 329.9
-     - 296.3 to 324.4
+     - 257.1 to 332.4
+     - 298.2 to 327.6
    * - ``func``, ``bist``
      - TT
-     - 220.8
+     - 221.0
      - not measured
      - not measured
    * - ``func``, ``bist``
      - FF
-     - 192.3
-     - 178.0 to 235.1
-     - 199.7 to 228.6
+     - 192.4
+     - 177.2 to 237.5
+     - 199.7 to 231.5
    * - ``shift``
      - SS
      - 275.2
-     - 259.4 to 328.2
-     - 294.7 to 322.8
+     - 255.4 to 330.7
+     - 296.6 to 326.0
    * - ``shift``
      - TT
-     - 219.7
+     - 219.8
      - not measured
      - not measured
    * - ``shift``
      - FF
-     - 191.1
-     - 176.5 to 233.7
-     - 198.3 to 227.1
+     - 191.3
+     - 175.8 to 236.1
+     - 198.3 to 230.0
 
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
 late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. The timing
 models carry the same tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-``clk`` (rise): 233.0 and 310.8 ps in ``fecamp_hle_slow.lib``, 160.3 and 222.3 ps in
+``clk`` (rise): 229.4 and 313.2 ps in ``fecamp_hle_slow.lib``, 159.4 and 224.5 ps in
 ``fecamp_hle_fast.lib``, without the input driver. The SRAM clock pins load the tree with the
 capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
 pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
-in the trunk (133.0 ps against 134.6 ps at SS).
+in the trunk (132.7 ps against 134.4 ps at SS).
 
 Reset
 =====
@@ -368,8 +363,9 @@ tests the 13 SRAMs with March C- and a final element that writes zeros, then sen
 beat on ``m_axis`` with ``m_axis_tuser`` = 1 (bits 12:0 a fail flag for each memory, bit 13
 their OR). ``bist_done`` rises and ``bist_fail`` takes bit 13 in the cycle the status beat is
 first offered. Both were cleared when the start packet was taken and hold until the next
-start or a reset. In run 07 the bench's BIST runs, a clean one and one with a stuck bit in
-each macro type, passed on the final netlist (sign-off's ``gatesim``).
+start or a reset. In run 17 the bench's BIST runs (``+test=bist``, the run with a stuck bit
+in each macro type, and ``+test=bist_stalls``) passed on the final netlist (sign-off's
+``gatesim``).
 
 For scan, ``test_mode`` = 1 switches every register to ``scan_clk``. While ``test_mode`` is 0
 the scan outputs are held at 0, so a top level that does not use scan ties ``test_mode`` and
@@ -378,20 +374,22 @@ the scan outputs are held at 0, so a top level that does not use scan ties ``tes
 Scan chains
 -----------
 
-The 16 chains are stitched by location after global placement. The scan flops are cut into
-16 vertical stripes of equal count, and each chain runs north through its stripe and back
-south, so both of its ends lie at the south end of the stripe. The scan pins themselves sit
-together near the southwest corner. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
-shifts on the rising edge of ``scan_clk``. Only the reset synchronizer and the two
-asynchronously cleared port flops are off the chains.
+The 16 chains are stitched by location after global placement and stitched again once the
+clock tree is built, from whole groups of flops that share a clock net, so that a link
+inside a group sees almost no skew. The groups are cut into 16 stripes of equal flop count
+from west to east, and each chain runs north through the groups of its stripe's west half and
+back south through those of its east half, so both of its ends lie at the south end of the
+stripe. The scan pins themselves sit together near the southwest corner. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and shifts on the rising edge of ``scan_clk``. Only the
+reset synchronizer and the two asynchronously cleared port flops are off the chains.
 
 ASAP7's scan flop (``SDFHx1``) has only a QN output, so every flop inverts the data it shifts.
 A chain of an odd number of flops gives out the complement of what went in, and one of an even
-number gives it out true. A pattern shifted through all 16 chains of run 07's final netlist
-came out after exactly the number of flops traced in each, with the polarity below (12,967
+number gives it out true. A pattern shifted through all 16 chains of run 17's final netlist
+came out after exactly the number of flops traced in each, with the polarity below (13,121
 flops in all).
 
-.. list-table:: Scan chains (run 07, ``checks/scan_flush.py`` on the final netlist)
+.. list-table:: Scan chains (run 17, ``checks/scan_flush.py`` on the final netlist)
    :header-rows: 1
    :widths: 12 14 26 24 24
 
@@ -401,82 +399,82 @@ flops in all).
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
-     - 810
+     - 820
      - true
      - 47.052
      - 46.860
    * - 1
-     - 811
-     - complement
+     - 820
+     - true
      - 47.724
      - 45.708
    * - 2
-     - 810
+     - 820
      - true
      - 47.820
      - 46.764
    * - 3
-     - 810
+     - 820
      - true
      - 47.916
      - 46.092
    * - 4
-     - 810
+     - 820
      - true
      - 48.012
      - 45.900
    * - 5
-     - 810
+     - 820
      - true
      - 48.108
      - 46.476
    * - 6
-     - 811
-     - complement
+     - 820
+     - true
      - 48.204
      - 45.420
    * - 7
-     - 810
+     - 820
      - true
      - 48.300
      - 45.996
    * - 8
-     - 810
+     - 820
      - true
      - 48.396
      - 45.612
    * - 9
-     - 810
+     - 820
      - true
      - 48.492
      - 46.572
    * - 10
-     - 811
-     - complement
+     - 820
+     - true
      - 47.148
      - 46.284
    * - 11
-     - 811
-     - complement
+     - 820
+     - true
      - 47.244
      - 46.188
    * - 12
-     - 811
-     - complement
+     - 820
+     - true
      - 47.340
      - 46.380
    * - 13
-     - 811
-     - complement
+     - 820
+     - true
      - 47.436
      - 45.804
    * - 14
-     - 810
+     - 820
      - true
      - 47.532
      - 46.668
    * - 15
-     - 811
+     - 821
      - complement
      - 47.628
      - 45.516
@@ -535,7 +533,7 @@ back to back with all 256 literals, every lane and SRAM busy) at SS in ``func``,
 SRAM powers of the specification added. The figures below are estimates, because the SRAM
 part rests on those figures and on the typical-only SRAM views.
 
-.. list-table:: Power-virus run (run 13, SS, 0.63 V)
+.. list-table:: Power-virus run (run 17, SS, 0.63 V)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -543,17 +541,17 @@ part rests on those figures and on the typical-only SRAM views.
      - VDD
      - VSS
    * - power, of which SRAMs
-     - 72.9 mW, 60.0 mW
+     - 73.2 mW, 60.0 mW
      - the same
    * - rail current (power over supply)
-     - 115.7 mA
-     - 115.7 mA
+     - 116.2 mA
+     - 116.2 mA
    * - largest current in one grid segment
      - 2.1 mA
      - 2.1 mA
    * - worst static drop
      - 8.65 mV (1.37%) at ``clkbuf_2_1_0_core_clk``
-     - 8.27 mV (1.31%) at ``clkload0``
+     - 8.57 mV (1.36%) at ``clkload0``
    * - limit (3% at 1.25 times the power)
      - 2.4%
      - 2.4%
@@ -581,32 +579,24 @@ ended 2 um short of the north edge), so the top level needs no keep-out beyond t
 Open items
 ==========
 
-These are the misses of run 13, from ``signoff/pending``, with what each one means for the top
-level.
+Run 17 passes sign-off. One own target is missed, and it stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 38 36
 
    * - Item
-     - Figure (run 13)
+     - Figure (run 17)
      - What it means at the top level
-   * - setup in ``func`` and ``bist`` at SS
-     - -10.3 ps, 3 endpoints, -13.1 ps in all, from ``u_builder.head[4]`` to the workspace
-       macro's write data
-     - internal paths only. The block does not yet run at 1.0 GHz at SS
-   * - clock slew at TT
-     - 112.0 ps against 60 ps on 113 clock pins
-     - none at the pins
-   * - DRC
-     - two M6.W.3 markers at (84.94, 50.77) um, inside the outline
-     - the GDS is not yet clean; take the release run's
-   * - SRAM clock pins against their drivers
-     - up to 52.2 ps at SS against 20 ps
-     - none at the pins
-   * - port registers against their mean arrival
-     - 33.8 ps at SS against 30 ps (sign-off's own limit of 50 ps passes)
-     - the port budgets hold within that spread
+   * - SRAM clock pins against the registers that drive them
+     - up to 54.7 ps at SS and 41.4 ps at FF against 20 ps (three attempts, see
+       ``runs/17_release.rst``)
+     - none at the pins. Setup and hold at the SRAM inputs are met in sign-off with this
+       offset
+   * - trunk delay
+     - 134.4 ps at SS against the plan's budget of 100 ps
+     - none. The insertion delay (332.4 ps at SS) meets its limit of 350 ps
 
-Hold in every mode, data slew, the drop, insertion delay (329.9 ps at SS) and skew (68.8 ps)
-meet their limits in run 13, and the netlist is proved against the RTL.
+Setup and hold in every mode and corner, data and clock slew, the drop, insertion delay,
+skew (75.3 ps at SS) and the port registers meet their limits in run 17, the layout is clean
+in sign-off's DRC and LVS, and the netlist is proved against the RTL.

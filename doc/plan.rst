@@ -1510,8 +1510,9 @@ simulation, which plays the bench on the synthesized and the final netlist from 
 starts and from all ones. Its BIST runs are ``+test=bist`` (every collar passes and
 ``bist_done`` rises with ``bist_fail`` low), the failing run with a stuck bit in every macro
 type (``bist_fail`` rises, and the pins clear at the next start packet) and
-``+test=bist_stalls``. In run 07 these passed on the final netlist of the ungated design. The
-gated netlist of run 12 has not been simulated at gate level yet.
+``+test=bist_stalls``. In run 17 (the release run) all three passed on the final netlist from
+each of the four starts, as did every other bench run (sign-off's ``gatesim``, items
+``final/test=bist``, ``final/test=bist,...stuck...`` and ``final/test=bist_stalls,seed=4``).
 
 The project's own checks cover only what sign-off does not measure. ``make checks`` runs them
 on the final database, netlist and hand-off views, and ``make bad-inputs`` shows each of them
@@ -1586,7 +1587,7 @@ The figures below were measured on the runs named in runs/.
      - 1,020 to 1,028 (the builder's own bench)
    * - synthesized cells
      - about 81,000
-     - 75,507 with clock gating (run 13); 80,518 at the frozen RTL (run 07)
+     - 75,494 with clock gating (run 17); 80,518 at the frozen RTL (run 07)
    * - cell area at the floorplan, scan flops counted
      - about 11,100 um²
      - 11,088.5 um² (run 07)
@@ -1595,38 +1596,38 @@ The figures below were measured on the runs named in runs/.
      - 253.206 × 194.940 um, 1.30, 53.0% at the floorplan (run 07)
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
-     - 81,347, utilization 54.0% (run 13)
+     - 81,738, utilization 54.1% (run 17)
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
-     - −10.3 ps at SS in ``func`` and ``bist``, 3 endpoints (run 13)
+     - +3.1 ps (run 17)
    * - worst hold slack, every mode and corner (sign-off)
      - ≥ 0
-     - +10.1 ps at FF, +13.8 ps at SS (run 13)
+     - +3.9 ps (run 17)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
-     - 329.9 ps in ``func`` and ``bist``, 328.2 ps in ``shift``, trunk 133.0 to 134.6 ps
-       (run 13, extracted)
+     - 332.4 ps in ``func`` and ``bist``, 330.7 ps in ``shift``, trunk 132.7 to 134.4 ps
+       (run 17, extracted)
    * - skew at SS, SRAM clock pins included
      - ≤ 80 ps
-     - 68.8 ps (run 13)
+     - 75.3 ps (run 17)
    * - SRAM clock pin against the registers that drive its macro
      - ≤ 20 ps
-     - 52.2 ps at SS, 41.2 ps at FF, every gated pin late (run 13)
+     - 54.7 ps at SS, 41.4 ps at FF (run 17); missed after three attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
-     - 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in ``func`` and ``bist`` (run 16, sign-off's port skew)
+     - 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in ``func`` and ``bist`` (run 17, sign-off's port skew)
    * - hold delay cells
      - about 6,000
-     - 7,091, of them 122 at SRAM inputs (0.06 a pin) (run 13)
+     - 7,422, of them 127 at SRAM inputs (0.06 a pin) (run 17)
    * - SLVT share of cells
      - ≤ 35%
-     - 6.3% (run 13)
+     - 6.3% (run 17)
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
-     - 1.37% on VDD, 1.31% on VSS at 72.9 mW (run 13, estimate: typical-only SRAM views)
+     - 1.37% on VDD, 1.36% on VSS at 73.2 mW (run 17, estimate: typical-only SRAM views)
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush
-with the south and north edges and the gap between them grows. The hold cells are a sixth over
+with the south and north edges and the gap between them grows. The hold cells are about a quarter over
 the plan's count, and most of them sit on the scan links between neighbouring flops rather
 than at the SRAM inputs.

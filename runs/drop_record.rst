@@ -100,6 +100,28 @@ Run 14 changed only the engineering change (clock nets split, trunk rule, repair
 grid. Sign-off's drop run read 1.37% at 73.20 mW, the same worst figure as run 13, and its
 ``ir`` check passed. Its drop maps were not drawn.
 
+Runs 16 and 17: the release
+---------------------------
+
+Runs 16 and 17 use run 14's grid and engineering change with a second round and no database
+written after an extraction (``runs/16_closure_signoff.rst``, ``runs/17_release.rst``). Run
+17 is the release run. Sign-off's drop run on its final database read 73.20 mW (59.97 mW of
+it in the SRAMs), and both rails within the limit:
+
+.. code-block:: text
+
+   rail  current_mA  worst_mV  worst_pct  average_mV  largest_branch_mA  worst_at
+   VDD   116.2       8.65      1.3733     1.4         2.1                clkbuf_2_1_0_core_clk (93.042, 114.75)
+   VSS   116.2       8.57      1.3606     1.2         2.1                clkload0 (93.042, 86.4)
+
+The worst points are the same clock buffers as in run 13, between the two columns of
+histogram regfiles, 1.03 points inside the limit. The maps below are drawn from run 17's
+voltage files, and the same maps are in its hand-off views.
+
+.. image:: 17_ir_VDD.png
+
+.. image:: 17_ir_VSS.png
+
 Not done
 --------
 
