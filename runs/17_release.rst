@@ -130,9 +130,92 @@ figure. What limits it is the placement of each macro's drivers. One pin arrival
 100 um apart do not. A placement that groups each macro's drivers, or a register stage beside
 each macro in the RTL, would be needed to meet it.
 
-Own checks, views and the release run
--------------------------------------
+Own checks
+----------
 
-The own checks (``make checks``, inside ``make signoff``) were still running when this
-section was first written. Their results, the views and the release run are added below as
-they finish.
+``make checks`` ran inside ``make signoff`` on the final database, netlist and views. It
+ended with exit status 1 on two checks: ``clock_tree`` (the SRAM offset, a pending row) and
+``views`` (the views had no run name yet). ``make signoff`` therefore ended with "sign-off exit status 0, own checks exit status 2" and make's error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan_flush``
+     - pass
+     - 16 chains, 15 of 820 flops (true) and one of 821 (inverted), 13,121 scan flops
+   * - ``reset_x``
+     - pass
+     - every control output known in every checked cycle after reset
+   * - ``clock_tree``
+     - fail
+     - insertion 332.4 ps (``func``, ``bist``) and 330.7 ps (``shift``) at SS, 237.5 ps at
+       FF; skew 75.3 ps at SS, 60.3 ps at FF; trunk 134.4 ps at SS (budget 100, a note);
+       one ICG level on 11,493 of 13,125 registers and all 17 SRAM clock pins, none on two;
+       SRAM offset 54.7 ps at SS (``u_code_table0``), 41.4 ps at FF, 15 of 17 pins over
+       20 ps at SS (the pending row)
+   * - ``bist_paths``
+     - pass
+     - 1,808 of 1,808 SRAM input pins timed from the 13 collar selects in ``bist``, worst
+       setup +238.5 ps (SS), hold +21.8 ps (FF); none timed in ``func``
+   * - ``hold_cells``
+     - pass
+     - 7,422 hold delay cells, 127 of them at SRAM inputs (0.06 a pin)
+   * - ``layout``
+     - pass
+     - core 253.206 x 194.940 um, aspect 1.299, utilization 54.1%, 81,738 standard cells,
+       SLVT 6.3%
+   * - ``power_sources``
+     - pass
+     - the committed feed points match the floorplan (270 a rail)
+   * - ``views``
+     - fail, then pass
+     - the views of ``make signoff`` are made without a run name, which the check refuses;
+       after ``make views RUN=17`` it passes (below)
+   * - ``ir_maps``
+     - pass
+     - 1.373% on VDD, 1.361% on VSS
+   * - ``power_runs``
+     - pass
+     - the power virus (``+test=workload``) draws 12.76 mW of standard-cell power on the
+       final netlist with run 17's SPEF at SS, against at most 11.28 mW
+       (``+test=reset_output``) for the other 11 bench runs (estimate)
+
+Views
+-----
+
+``make views RUN=17`` in the same clone after ``make signoff`` rewrote only the manifest,
+since the run's name is one of its inputs. A second ``make views`` printed "Nothing to be
+done for 'views'", and ``make check-views`` passed: the database and the GDS are the ones
+that sign-off read, the LEF and both Liberty models hold all 155 signal ports, and the LEF's
+supply pins lie at the 270 feed points of each rail. The manifest is
+``runs/17_views_manifest.txt``.
+
+Release run
+-----------
+
+``signoff run signoff/fecamp_hle.toml --release --out build/signoff/release -j 12`` ran in
+the same clone after ``make views RUN=17``, beside the last of the own checks (the power
+runs), and took 19 min. It compares the figures with ``runs/signoff.csv`` as well:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1023 s
+   PASS  rtl          7 of 7 items passed, 1105 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fecamp_hle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars pass. The pending list holds only the project's own SRAM offset row, which
+sign-off does not judge, and that target is missed (54.7 ps against 20 ps). Release 1.0 is
+therefore signed off by sign-off but not fully against the plan's own targets.
+
+Not run
+-------
+
+- The bad-input run of the own checks (``make bad-inputs``) was not repeated on run 17.
+- Wire length by layer was not measured on run 17; the integration notes keep run 07's.
+- The third SRAM offset attempt was judged at the tree stage only, with placement
+  parasitics.

@@ -8,7 +8,7 @@ Zstandard literals section (header, tree description, jump table and four bitstr
 block at 1.0 GHz with 13 SRAMs, taken from SystemVerilog to GDS through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed layout of run 16](runs/16_final.png)
+![Routed layout of run 17](runs/17_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is
 [doc/interface.rst](doc/interface.rst), and the review findings with their coverage are in
@@ -25,41 +25,40 @@ finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Run 16 ([runs/16_closure_signoff.rst](runs/16_closure_signoff.rst)) is a `make signoff`
-from a clean checkout of `f18bcf7` with an empty build folder, through the engineering change
-in two rounds. Its sign-off run passed 23 checks, among them `clocks`, `ir`, `rtl`, `equiv`
-and `gatesim`; the other five (`routing`, `drc`, `lvs`, `slack`, `electrical`) failed only on
-run 14's pending rows, under which nothing failed any more. `32e80d9` removes those rows, and
-sign-off on the same database at that commit gives `SIGNOFF PASS` (28 checks pass). Rows marked
-13 keep run 13's figures where run 16's own checks have not run yet. Figures that rest on
-the typical-only SRAM views are estimates.
+Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)): `make signoff` from a
+clean checkout of `dc5912a` with an empty build folder (the own checks run inside it), then
+`make views RUN=17`, `make check-views` and `signoff run signoff/fecamp_hle.toml --release`. Every figure in the table
+comes from that run unless the row names another source. Sign-off gives `SIGNOFF PASS`
+(28 checks pass). One own target, the SRAM clock pins against the registers that drive them,
+is missed after three attempts and stands in [signoff/pending](signoff/pending), so release
+1.0 is not fully signed off. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps, worst of every mode and corner (sign-off) | [16](runs/16_closure_signoff.rst) |
-| hold | 0 ps or more at every corner | +3.9 ps, worst of every mode and corner (sign-off) | [16](runs/16_closure_signoff.rst) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over its limit (sign-off's `electrical` items pass); worst clock pin 51.9 ps at TT | [16](runs/16_closure_signoff.rst) |
-| `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 | bench `+test=workload` |
-| full sections that overflow a stream, back to back | at most 2,600 | about 2,482 | simulation of the review case F-2, `dd8fcc1` |
-| cells | about 50,000 (limit 100,000) | 75,507 at synthesis, 81,347 routed (taps, decap and fill left out) | [13](runs/13_clean_signoff.rst) |
-| outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 1.30, 54.0% routed | [13](runs/13_clean_signoff.rst) |
-| insertion delay | at most 350 ps | 329.9 ps in `func` and `bist`, 328.2 ps in `shift` at SS; 235.1 ps at FF | [13](runs/13_clean_signoff.rst), own check, extracted |
-| skew, SRAM clock pins included | at most 80 ps | 68.8 ps at SS, 57.2 ps at FF | same |
-| SRAM clock pins against the registers that drive them | within 20 ps | **52.2 ps** at SS, **41.2 ps** at FF; every gated SRAM pin late | same |
-| port registers against their mean arrival | within 30 ps | 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew) | [16](runs/16_closure_signoff.rst) |
-| SLVT share | at most 35% of cells | 6.3% | [13](runs/13_clean_signoff.rst) |
-| scan | 16 chains within one flop | 16 chains of 820 and 821, shifted through on the final netlist | [13](runs/13_clean_signoff.rst) |
-| hold delay cells | about 6,000 | 7,091, of them 122 at SRAM inputs | [13](runs/13_clean_signoff.rst) |
-| IR drop | at most 2.4% at simulated power | sign-off's drop items pass at 73.2 mW (estimate: typical-only SRAM views); run 13: 1.37% on VDD, 1.31% on VSS at 72.9 mW | [16](runs/16_closure_signoff.rst) |
-| power | | 72.9 mW (sign-off, estimate); run 07: 101.3 mW before clock gating | [13](runs/13_clean_signoff.rst) |
-| routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` find nothing under their items (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) | [16](runs/16_closure_signoff.rst) |
-| gate-level simulation, equivalence | passing | pass; the gate-level simulation plays the bench's BIST runs (`+test=bist`, the run with a stuck bit in every macro type, `+test=bist_stalls`) on the final netlist, so memory BIST of all 13 SRAMs passed there | [13](runs/13_clean_signoff.rst) |
-| netlist against RTL (`rtl`) | proved | proved: sign-off's `rtl` check passes on the final netlist | [13](runs/13_clean_signoff.rst) |
-| clock gating | register banks and SRAM clocks gated, one ICG level | 309 ICGs; 11,489 of 13,091 flops (87.8%) and 17 of 17 SRAM clock pins behind one ICG, none behind two | `make synth` at `c1f9a38`, and the floorplan check of `040dea9` on its placed database |
-| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; coverage and mutants pass (sign-off) | [13](runs/13_clean_signoff.rst) |
-| power virus | draws the most standard-cell power of the bench runs | 19.39 mW against at most 17.83 mW for the other 11 runs (estimate; not run again on the gated netlist) | [07](runs/07_clean_signoff.rst) |
+| target | specification | measured (run 17) |
+|---|---|---|
+| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps, worst of every mode and corner (sign-off) |
+| hold | 0 ps or more at every corner | +3.9 ps, worst of every mode and corner (sign-off) |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over its limit (sign-off's `electrical` items pass); worst clock pin 51.9 ps at TT |
+| `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 (sign-off's bench figure) |
+| full sections that overflow a stream, back to back | at most 2,600 | about 2,482 (simulation of the review case F-2, `dd8fcc1`) |
+| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed (taps, decap and fill left out) |
+| outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 1.30, 54.1% routed |
+| insertion delay | at most 350 ps | 332.4 ps in `func` and `bist`, 330.7 ps in `shift` at SS; 237.5 ps at FF (own check, extracted) |
+| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF (three attempts, see the run record) |
+| port registers against their mean arrival | within 30 ps | 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew) |
+| SLVT share | at most 35% of cells | 6.3% |
+| scan | 16 chains within one flop | 15 chains of 820 and one of 821, shifted through on the final netlist |
+| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs |
+| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS at 73.2 mW (estimate) |
+| power | | 73.2 mW in the power-virus run at SS (estimate); run 07: 101.3 mW before clock gating |
+| routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) |
+| gate-level simulation, equivalence | passing | pass; the gate-level simulation plays every bench run on the final netlist from four starts, among them the BIST runs `final/test=bist`, `final/test=bist,...stuck...` (a stuck bit in every macro type) and `final/test=bist_stalls,seed=4`, so memory BIST of all 13 SRAMs passed there |
+| netlist against RTL (`rtl`) | proved | proved: sign-off's `rtl` check passes on the final netlist |
+| clock gating | register banks and SRAM clocks gated, one ICG level | 11,493 of 13,125 registers and 17 of 17 SRAM clock pins behind exactly one ICG (own clock check) |
+| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; coverage and mutants pass (sign-off) |
+| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW for the other 11 runs (own check on the final netlist with run 17's parasitics, SS, estimate) |
 
-Misses are in bold. [signoff/pending](signoff/pending) holds one own row, the SRAM clock offset.
+Misses are in bold.
 
 ## Status
 
@@ -67,30 +66,33 @@ The flow runs from RTL to GDS with its own hooks: scan chains stitched after glo
 placement and again along the built tree, a trunk and a tree in which every clock gate is a
 sink, timing repair with the built tree, setup and hold repair at global routing in all three
 modes, routing on M2 to M7 and power on a dense M8 and M9 mesh under a bump array, then an
-engineering change on the routed database before the GDS, in two rounds. Run 16 is the
-first full run from a clean checkout in which every sign-off check passes apart from pending
-rows left over from run 14. `make test` passes in CI.
+engineering change on the routed database before the GDS, in two rounds. `make test` passes
+in CI.
 
-Sign-off passes on run 16's database at `32e80d9` (`SIGNOFF PASS`). The own checks, the
-hand-off views and the release run (`signoff run --release`) of run 16 have not run yet, and
-the own SRAM clock-offset row stays open, so release 1.0 is not made; so the views and the own-check rows of the table are run 13's. Against run 07, run 16
-closes setup and hold in every mode, data and clock slew, routing, DRC and LVS, the
-netlist's match with the RTL and the drop; run 13 closed the insertion delay (329.9 ps) and
-the skew (68.8 ps) on extracted wires. Open:
+Release 1.0 (run 17) passes sign-off. Its hand-off views were made from the signed-off
+database and pass the views check, and a second `make views` rebuilt nothing
+([runs/17_views_manifest.txt](runs/17_views_manifest.txt)). The release run
+(`signoff run --release`) gives `SIGNOFF PASS` with 29 checks passing, the recorded figures
+among them. Sign-off does not judge the project's own SRAM clock-offset row, and that
+target is missed, so release 1.0 is not fully signed off against the plan. Against run 07, the first full run, the block now closes setup
+and hold in every mode, data and clock slew, routing, DRC and LVS, the netlist's match with
+the RTL, the drop, the insertion delay and the skew. Open:
 
+- SRAM clock offset: every gated SRAM clock pin lies up to 54.7 ps from the registers that
+  drive its macro (limit 20 ps). Three attempts at the tree stage missed it; the best, which
+  moved each macro's drivers onto gate copies, reached 27.9 ps at SS with placement
+  parasitics but broke the insertion, skew and setup limits and was not merged. A macro's
+  drivers lie 60 to 100 um apart, so only a placement that groups them, or a register stage
+  beside each macro, can meet it.
 - Engineering-change routing: the router stops with DRT-1231 on `net11642`, a net the change
   did not touch, in the first round of every run; the retry in a new session
-  (`flow/eco_route.tcl`) routed to 0 violations in runs 14 and 16.
+  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16 and 17.
 - The tree stage still leaves 35 clock nets over 52 ps at TT and the trunk rule's 64 nm
-  width; the engineering change mends both (run 16), their causes in the tree stage
-  (clusters of up to 60 registers, the rule's width) are not fixed there.
-- SRAM clock offset: every gated SRAM clock pin lies up to 52.2 ps after the registers that
-  drive its macro (limit 20 ps). A second attempt at the tree stage (branch
-  `sram-offset-trial`, not merged) reached 22.6 ps at SS with placement parasitics, but
-  added 1,746 hold cells and left most pins early at FF.
-- The trunk takes 134.6 ps against its 100 ps budget, since both clock pins enter at the
+  width; the engineering change mends both, their causes in the tree stage (clusters of up
+  to 60 registers, the rule's width) are not fixed there.
+- The trunk takes 134.4 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
-- Hold delay cells: 7,091 against about 6,000 (run 07: 9,593).
+- Hold delay cells: 7,422 against about 6,000 (run 07: 9,593).
 - The design is about 75,500 synthesized cells against the plan's first estimate of 50,000
   (the limit is 100,000); the table builder takes about half (run 08).
 - The input paths that steer the `s_axis_` and `m_axis_` handshakes have two to six logic
