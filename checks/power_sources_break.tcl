@@ -4,7 +4,7 @@
 #     openroad -no_init -exit checks/power_sources_break.tcl
 #
 # Writes build/checks/power_sources/bad_strap.odb, with the VDD M9 straps
-# moved 25 um east so that no VDD strap lies under a VDD pad, and
+# removed so that no VDD strap lies under a VDD pad, and
 # bad_die.odb, with the die cut to 12 x 12 um, too small for one pad.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -15,19 +15,18 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# VDD straps off their pads
-set shift 25000
-set moved 0
+# VDD straps removed
+# Moving them no longer serves: on the dense mesh every shift by whole pitches
+# leaves other VDD straps under each pad.
+set removed 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $m9} continue
-    odb::dbSBox_create $swire $m9 [expr {[$box xMin] + $shift}] [$box yMin] \
-      [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
     odb::dbSBox_destroy $box
-    incr moved
+    incr removed
   }
 }
-puts "moved $moved VDD M9 straps by [ord::dbu_to_microns $shift] um"
+puts "removed $removed VDD M9 straps"
 write_db $out_dir/bad_strap.odb
 puts "wrote $out_dir/bad_strap.odb"
 

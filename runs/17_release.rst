@@ -212,10 +212,19 @@ The release bars pass. The pending list holds only the project's own SRAM offset
 sign-off does not judge, and that target is missed (54.7 ps against 20 ps). Release 1.0 is
 therefore signed off by sign-off but not fully against the plan's own targets.
 
+Bad inputs
+----------
+
+``make bad-inputs`` on run 17's results caught 18 of its 19 bad inputs. It missed
+``power_sources``: its bad database moved the VDD M9 straps 25 um east, which on the dense
+mesh of run 10 (a strap pair every 6.25 um) is four whole pitches, so VDD straps still lay
+under every VDD pad (252 feed points instead of 270). ``checks/power_sources_break.tcl`` now
+removes the VDD M9 straps instead, and the group run again on its own
+(``ONLY=power_sources``) caught it: ``FAIL strap_under_bump_VDD_28.763_24.630``.
+
 Not run
 -------
 
-- The bad-input run of the own checks (``make bad-inputs``) was not repeated on run 17.
 - Wire length by layer was not measured on run 17; the integration notes keep run 07's.
 - The third SRAM offset attempt was judged at the tree stage only, with placement
   parasitics.
