@@ -27,8 +27,8 @@ finding or a failing test, named in its commit message.
 
 Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)): `make signoff` from a
 clean checkout of `dc5912a` with an empty build folder (the own checks run inside it), then
-`make views RUN=17`, `make check-views` and `signoff run signoff/fecamp_hle.toml --release`. Every figure in the table
-comes from that run unless the row names another source. Sign-off gives `SIGNOFF PASS`
+`make views RUN=17`, `make check-views` and `signoff run signoff/fecamp_hle.toml --release`.
+Every figure in the table comes from that run unless the row names another source. Sign-off gives `SIGNOFF PASS`
 (28 checks pass). One own target, the SRAM clock pins against the registers that drive them,
 is missed after three attempts and stands in [signoff/pending](signoff/pending), so release
 1.0 is not fully signed off. Figures that rest on the typical-only SRAM views are estimates.
@@ -74,8 +74,8 @@ database and pass the views check, and a second `make views` rebuilt nothing
 ([runs/17_views_manifest.txt](runs/17_views_manifest.txt)). The release run
 (`signoff run --release`) gives `SIGNOFF PASS` with 29 checks passing, the recorded figures
 among them. Sign-off does not judge the project's own SRAM clock-offset row, and that
-target is missed, so release 1.0 is not fully signed off against the plan. Against run 07, the first full run, the block now closes setup
-and hold in every mode, data and clock slew, routing, DRC and LVS, the netlist's match with
+target is missed, so release 1.0 is not fully signed off against the plan. Against run 07,
+the first full run, the block now closes setup and hold in every mode, data and clock slew, routing, DRC and LVS, the netlist's match with
 the RTL, the drop, the insertion delay and the skew. Open:
 
 - SRAM clock offset: every gated SRAM clock pin lies up to 54.7 ps from the registers that
