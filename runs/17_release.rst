@@ -225,6 +225,9 @@ removes the VDD M9 straps instead, and the group run again on its own
 Not run
 -------
 
-- Wire length by layer was not measured on run 17; the integration notes keep run 07's.
+- Wire length by layer in the integration notes was summed over the signal wires of run
+  17's final database by a short odb script in a scratch folder, which is not part of the
+  repository; its total (635,893 um) agrees with sign-off's 635,890 um. No own check
+  measures it.
 - The third SRAM offset attempt was judged at the tree stage only, with placement
   parasitics.
