@@ -81,3 +81,19 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n only clears the two-stage reset synchronizer, whose second stage releases the block on the clock"
+
+# Release 1.1: standard-cell power (clock network, sequential and combinational,
+# 13.3 mW in release 1.0) down by at least 15% in the workload run at SS, with
+# the macros' power not higher than release 1.0's 60.0 mW
+[[goal]]
+figure = "power_mw"
+max = 71.2
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 11.3
+
+[[goal]]
+figure = "macro_power_mw"
+max = 59.97
