@@ -477,15 +477,33 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
    * - T-1
      - The engineering change's detailed routing stopped with DRT-1231 on a net the change
        had not touched. Called again in the same session with that net's wires removed, the
-       router kept the 116 violations of its stopped pass through 20 passes.
+       router kept the 116 violations of its stopped pass through 20 passes. Every run since
+       stops its first attempt on the same pin,
+       ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE`` on ``net11642``.
      - high
-     - fixed
-     - Routing runs in a new session for each attempt (``flow/eco_route.tcl``), and an
-       attempt stopped by DRT-1231 writes the database back with a retry marker.
+     - worked around
+     - The stop comes from the router, not from the change. The change holds every unchanged
+       cell during its legalization, and in run 17 the 385 cells that it legalized are its
+       344 new cells, 6 resized ones and the 35 split clock drivers. The other 87,560 cells
+       kept their master, place and orientation. The flop, its neighbours, and the 42 pins
+       and the wire of ``net11642`` are as in the routed database, and the nearest changed
+       cell is 6.0 um away. The net's wire ends on the pin's M2 shape at x = 47.880 um, which is a
+       boundary of the router's first-pass worker grid (7 GCells of 0.57 um). All 124 access
+       points of the pin lie west of it, the nearest at 47.871 um. The worker east of the
+       boundary takes the pin in from the wire end and finds no access point inside its box.
+       Pin access itself finds a point on every pin (none without one, in the base routing
+       and in the change). Routing therefore runs in a new session for each attempt
+       (``flow/eco_route.tcl``). An attempt stopped by DRT-1231 removes the wires of the named
+       nets and writes the database back with a retry marker, and the next session routes
+       those nets from their guides.
      - run 14: the first attempt stopped at 30% of its first pass with DRT-1231 on
        ``net11642``; the second, in a new session, routed to 0 violations in 2,495 s. The
        new-session routing is cleared of T-7: run again alone on the database that the stopped
-       attempt wrote, it kept every min-area patch (138,555 in its DEF)
+       attempt wrote, it kept every min-area patch (138,555 in its DEF). Run 17: the same stop,
+       then 0 violations in the second attempt. ``runs/17_eco_access_scan.py`` lists every
+       routed pin in this position. It finds this one pin among run 17's 82,992 routed nets
+       before the change, and none in the databases that each round of the change routed,
+       where round 2 routed in one attempt
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
