@@ -23,7 +23,9 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Retry after DRT-1231
 # On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that was not touched. Those nets lose their wires too, the
+# point) on a net that was not touched. It does so where such a net's wire ends
+# on a boundary of its first-pass workers, over a pin whose access points all
+# lie in the next worker (run 17: net11642). Those nets lose their wires too, the
 # database is written back, and the session ends with a retry marker, so that
 # the Makefile routes again in a new session. Called again in the same
 # session, the router kept the violations of its stopped pass to the end
