@@ -565,8 +565,9 @@ the drop of the bumps and package above comes on top.
 Layers and keep-outs
 ====================
 
-Signals use M2 to M7 (in run 17, 114 mm of M2, 192 mm of M3, 143 mm of M4, 104 mm of M5,
-62 mm of M6 and 21 mm of M7, 636 mm in all, none on M1, M8 or M9). The power grid uses M1 and
+Signals use M2 to M7. On run 17's final database sign-off measured 114 mm of M2, 192 mm of
+M3, 143 mm of M4, 104 mm of M5, 62 mm of M6 and 21 mm of M7, 636 mm in all, and none on M1,
+M8 or M9 (its ``wire_length_M*_um`` figures). The power grid uses M1 and
 M2 rails, straps on M5, M6 and M7, and the bump straps on M8 and M9. The SRAMs block M1 to M4. Signal pins are on M4
 (west and east edges) and M5 (south edge).
 

@@ -225,9 +225,8 @@ removes the VDD M9 straps instead, and the group run again on its own
 Not run
 -------
 
-- Wire length by layer in the integration notes was summed over the signal wires of run
-  17's final database by a short odb script in a scratch folder, which is not part of the
-  repository; its total (635,893 um) agrees with sign-off's 635,890 um. No own check
-  measures it.
+- No own check measures the wire length by layer. The integration notes give sign-off's
+  figures for each layer (``wire_length_M2_um`` to ``wire_length_M7_um``, 113,893 to
+  20,918 um, 635,892 um in all).
 - The third SRAM offset attempt was judged at the tree stage only, with placement
   parasitics.
