@@ -533,15 +533,14 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        to 47 ps, so every gated SRAM pin lies 21 to 52 ps after its drivers.
      - medium
      - open
-     - Three attempts missed the 20 ps. The flow's own step (each macro gate at its nearest
+     - Two attempts missed the 20 ps. The flow's own step (each macro gate at its nearest
        leaf level) gives 54.7 ps at SS and 41.4 ps at FF in run 17, extracted. A tree-stage
        step that narrows each macro's driver spread and sizes and feeds its gate by measured
        arrival reached 22.6 ps at SS on placement parasitics, with 1,746 more hold cells and
-       pins early at FF. A third step that moves each macro's drivers onto copies of their
-       bank gates, fed beside the macro gate and sized at both corners, reached 27.9 ps at SS
-       and 25.7 ps at FF, but insertion rose to 369.7 ps and skew to 80.6 ps, and setup
-       failed by 91.1 ps. Neither trial is taken. A macro's drivers lie 60 to 100 um apart,
-       so the item stays open in ``signoff/pending``.
+       pins early at FF. A third step that moved each macro's drivers onto copies of their
+       bank gates was tried, but its script was lost, so its figures are withdrawn. Neither
+       trial is taken. A macro's drivers lie 60 to 100 um apart, so the item stays open in
+       ``signoff/pending``.
      - ``checks/clock_tree.tcl`` (SRAM offset), run 17 and ``runs/17_release.rst``
    * - T-5
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in

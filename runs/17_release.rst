@@ -86,48 +86,15 @@ and delayed branches to narrow each macro's driver spread and chose each macro g
 place: a macro's drivers hang on several register-bank gates' subtrees across the die, so
 they alone spread over 44 to 47 ps.
 
-The third attempt moved the drivers instead. While run 17 routed, the tree stage ran again
-on run 17's placement with a script of its own (a trial in a scratch clone, not merged). It
-takes the 2,879 registers that drive a macro (375 of them drive more than one, and go with
-the macro whose pins they reach most) off their bank gates' subtrees. Each group of up to 32
-registers within 24 um that share a bank gate gets a copy of that gate (same ENA and SE nets,
-so every register still sees exactly one ICG level), placed at the group's centre: 188
-copies, and 63 leaf buffers for ungated drivers. The macro gates and the copies are fed in
-47 regions of up to 12 members within 40 um, each from its own buffer. Every buffer, copy and
-macro gate is then sized so that its arrival lies nearest one target, 326.7 ps at SS and
-228.3 ps at FF, each corner timed on its own.
+A third attempt moved each macro's drivers onto copies of their register-bank gates, fed
+beside the macro gate. It ran at the tree stage on run 17's placement while run 17 routed,
+from a script in a scratch clone that was never committed and has since been lost. Its
+figures can't be reproduced, so they are withdrawn. It was never routed or signed off.
 
-Copies beside each macro's clock pin, the literal reading of "drivers on the macro's
-branch", were tried first and were worse: the workspace's 868 drivers lie 60 to over 100 um
-from its pin, and each stream buffer has about 540 drivers in two lanes, so their data wires
-put the literal and stream buffers 86 to 119 ps off.
-
-With placement parasitics, run 17's own tree-stage database against the trial on the same
-placement:
-
-.. code-block:: text
-
-                                 run 17, 4_1_cts     attempt 3
-   SRAM offset, SS               50.0 ps             27.9 ps (u_code_table0)
-   SRAM offset, FF               35.1 ps             25.7 ps (u_code_table1)
-   insertion, SS, func and bist  353.0 ps            369.7 ps
-   skew, SS                      62.0 ps             80.6 ps
-   hold cells in the database    6,793               6,830 (62 at SRAM inputs, was 123)
-   setup after the stage, SS     +1.2 ps             -91.1 ps
-
-Six of the 17 pins come within 20 ps. The four code tables stay 21.5 to 27.9 ps off, since
-the builder's 37 write registers drive all four and must meet each of them. The trial also
-breaks the insertion and skew limits: registers that were not moved arrive about 10 ps later
-(median), for a reason not found, and setup fails at ``scan_out[9]`` (the chain restitch,
-which groups flops by clock net, now ends chain 9 far from its pin) and at ``u_lit_buf0``'s
-address pins (a hold cell on a moved driver that also feeds other logic). Routing,
-extraction, sign-off, the scan flush and an equivalence check of the gate copies were not
-run on the trial.
-
-Three attempts have missed the 20 ps, so the item stays in ``signoff/pending`` with run 17's
-figure. What limits it is the placement of each macro's drivers. One pin arrival can lie within
-20 ps of every driver only if the drivers spread over 40 ps or less, and drivers placed 60 to
-100 um apart do not. A placement that groups each macro's drivers, or a register stage beside
+The two attempts whose figures stand missed the 20 ps, so the item stays in
+``signoff/pending`` with run 17's figure. What limits it is the placement of each macro's
+drivers. One pin arrival can lie within 20 ps of every driver only if the drivers spread over
+40 ps or less, and drivers placed 60 to 100 um apart do not. A placement that groups each macro's drivers, or a register stage beside
 each macro in the RTL, would be needed to meet it.
 
 Own checks
@@ -228,5 +195,4 @@ Not run
 - No own check measures the wire length by layer. The integration notes give sign-off's
   figures for each layer (``wire_length_M2_um`` to ``wire_length_M7_um``, 113,893 to
   20,918 um, 635,892 um in all).
-- The third SRAM offset attempt was judged at the tree stage only, with placement
-  parasitics.
+- The third SRAM offset attempt can't be run again, since its script was lost.

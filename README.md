@@ -79,9 +79,9 @@ the first full run, the block now closes setup and hold in every mode, data and 
 the RTL, the drop, the insertion delay and the skew. Open:
 
 - SRAM clock offset: every gated SRAM clock pin lies up to 54.7 ps from the registers that
-  drive its macro (limit 20 ps). Three attempts at the tree stage missed it; the best, which
-  moved each macro's drivers onto gate copies, reached 27.9 ps at SS with placement
-  parasitics but broke the insertion, skew and setup limits and was not merged. A macro's
+  drive its macro (limit 20 ps). Two attempts at the tree stage missed it, the closer at
+  22.6 ps at SS with placement parasitics. A third, which moved each macro's drivers onto
+  gate copies, was tried, but its script was lost, so its figures are withdrawn. A macro's
   drivers lie 60 to 100 um apart, so only a placement that groups them, or a register stage
   beside each macro, can meet it.
 - Engineering-change routing: the router stops with DRT-1231 on `net11642`, a net the change
