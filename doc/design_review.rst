@@ -501,9 +501,10 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        new-session routing is cleared of T-7: run again alone on the database that the stopped
        attempt wrote, it kept every min-area patch (138,555 in its DEF). Run 17: the same stop,
        then 0 violations in the second attempt. ``runs/17_eco_access_scan.py`` lists every
-       routed pin in this position. It finds this one pin among run 17's 82,992 routed nets
-       before the change, and none in the databases that each round of the change routed,
-       where round 2 routed in one attempt
+       routed pin in this position. Round 1 was run again alone on run 17's routed database
+       (6 min, 4.3 GB, the same 385 legalized cells), and on the database that it hands to
+       the router (82,590 routed nets) the scan finds this one pin. It finds none in the
+       databases that each round of run 17's change routed, and round 2 routed in one attempt
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
