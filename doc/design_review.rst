@@ -488,8 +488,9 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        kept their master, place and orientation. The flop, its neighbours, and the 42 pins
        and the wire of ``net11642`` are as in the routed database, and the nearest changed
        cell is 6.0 um away. The net's wire ends on the pin's M2 shape at x = 47.880 um,
-       which is a boundary of the router's first-pass worker grid (7 GCells of 0.57 um). All
-       124 access points of the pin lie west of it, the nearest at 47.871 um. The worker east of the
+       which is a boundary of the router's first-pass worker grid (7 GCells of 0.57 um). The
+       124 access points of that pin (over all the cell's access patterns) lie west of it,
+       the nearest at 47.871 um. The worker east of the
        boundary takes the pin in from the wire end and finds no access point inside its box.
        Pin access itself finds a point on every pin (none without one, in the base routing
        and in the change). Routing therefore runs in a new session for each attempt
