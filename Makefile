@@ -244,6 +244,23 @@ ir-estimate-placed: placed-power
 	done
 	$(PYTHON) checks/ir_maps.py --ir $(PLACED_IR) --out build/checks/ir_maps/placed
 
+# Standard-cell power of a sign-off run by unit and kind, with sign-off's
+# power groups as the cross-check
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: power-split power-estimate
+
+power-split:
+	$(PYTHON) power/split.py --power $(POWER_TABLE) --netlist $(FINAL_NETLIST) --report $(SIGNOFF_OUT)/report.json
+
+# Workload power of a stage's database, from a simulation of its netlist and
+# parasitics estimated from placement (or SPEF=...), split as above
+STAGE ?= 4_cts
+
+power-estimate:
+	$(PYTHON) power/estimate.py --odb $(or $(ODB),$(FLOW_RESULTS)/$(STAGE).odb) $(if $(SPEF),--spef $(SPEF)) \
+	  --out build/power/$(or $(basename $(notdir $(ODB))),$(STAGE))
+
 # Own checks
 # What sign-off does not measure, on the final database and netlist: scan
 # flush, four-state reset, clock insertion and skew, BIST select paths, hold

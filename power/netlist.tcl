@@ -1,0 +1,3 @@
+# Logical netlist of a database, for the workload simulation
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
