@@ -245,13 +245,15 @@ ir-estimate-placed: placed-power
 	$(PYTHON) checks/ir_maps.py --ir $(PLACED_IR) --out build/checks/ir_maps/placed
 
 # Standard-cell power of a sign-off run by unit and kind, with sign-off's
-# power groups as the cross-check
+# power groups as the cross-check. POWER_ACTIVITY (a workload SAIF of the same
+# netlist) adds the clock gates' enable duty.
 POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 
 .PHONY: power-split power-estimate
 
 power-split:
-	$(PYTHON) power/split.py --power $(POWER_TABLE) --netlist $(FINAL_NETLIST) --report $(SIGNOFF_OUT)/report.json
+	$(PYTHON) power/split.py --power $(POWER_TABLE) --netlist $(FINAL_NETLIST) --report $(SIGNOFF_OUT)/report.json \
+	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY))
 
 # Workload power of a stage's database, from a simulation of its netlist and
 # parasitics estimated from placement (or SPEF=...), split as above

@@ -119,11 +119,11 @@ def read_netlist(path):
 
 # Activity
 def read_duty(path, scope):
-    """High fraction of every net of the scope in a SAIF file."""
+    """High fraction and toggle count of every net of the scope in a SAIF file."""
     duty = {}
     path_stack = []
     wanted = scope.split("/")
-    net_line = re.compile(r"^\s*\((\S+)\s+\(T0 (\d+)\)\s+\(T1 (\d+)\)")
+    net_line = re.compile(r"^\s*\((\S+)\s+\(T0 (\d+)\)\s+\(T1 (\d+)\).*\(TC (\d+)\)")
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         depth = 0
@@ -136,7 +136,7 @@ def read_duty(path, scope):
                 if match:
                     low, high = int(match.group(2)), int(match.group(3))
                     name = match.group(1).replace("\\", "")
-                    duty[name] = high / max(low + high, 1)
+                    duty[name] = (high / max(low + high, 1), int(match.group(4)))
             depth += line.count("(") - line.count(")")
             while path_stack and depth <= path_stack[-1][1]:
                 path_stack.pop()
@@ -396,22 +396,92 @@ def main():
     gate_rows = []
     for gate, sinks in gates.items():
         enable = instances[gate][1].get("ENA", [""])[0]
-        high = duty.get(enable)
+        high = duty[enable][0] if enable in duty else None
+        gated = instances[gate][1].get("GCLK", [""])[0]
+        passed = duty[gated][1] / duty["clk"][1] if gated in duty and duty.get("clk", (0, 0))[1] else None
         gate_rows.append([gate, instances[gate][0], len(sinks), 1e3 * power.get(gate, ("", 0, 0, 0, 0))[4],
-                          "-" if high is None else f"{high:.3f}",
+                          "-" if high is None else f"{high:.3f}", "-" if passed is None else f"{passed:.3f}",
                           " ".join(f"{unit}:{share:.2f}" for unit, share in sorted(units[gate].items()))])
     gate_rows.sort(key=lambda row: -row[3])
-    with_duty = [row for row in gate_rows if row[4] != "-"]
+    with_duty = [row for row in gate_rows if row[4] != "-" and row[5] != "-"]
     print(f"\n{len(gates)} clock gates, {sum(row[2] for row in gate_rows)} registers and macros behind them, "
-          f"{len(with_duty)} with the enable's duty from the activity file")
-    print_table(["clock gate", "cell", "registers", "mW", "enable duty", "unit"],
-                [[row[0], row[1], str(row[2]), f"{row[3]:.4f}", row[4], row[5]] for row in gate_rows[:15]],
+          f"{len(with_duty)} with the enable's duty and the share of clock edges passed from the activity file")
+    print_table(["clock gate", "cell", "registers", "mW", "enable duty", "edges passed", "unit"],
+                [[row[0], row[1], str(row[2]), f"{row[3]:.4f}", row[4], row[5], row[6]] for row in gate_rows[:15]],
                 "Clock gates, highest power first (first 15)")
     if arguments.gates:
         with open(arguments.gates, "w") as handle:
-            handle.write("gate\tcell\tregisters\tpower_mw\tenable_duty\tunit\n")
+            handle.write("gate\tcell\tregisters\tpower_mw\tenable_duty\tedges_passed\tunit\n")
             for row in gate_rows:
-                handle.write("\t".join([row[0], row[1], str(row[2]), f"{row[3]:.5f}", row[4], row[5]]) + "\n")
+                handle.write("\t".join([row[0], row[1], str(row[2]), f"{row[3]:.5f}", row[4], row[5], row[6]]) + "\n")
+
+    # Clock edges by unit
+    # Each clock-tree cell is shared out over the units of the registers and
+    # macros below it, and each register counts the edges that its gate passes.
+    below_memo = {}
+
+    def below(net):
+        if net in below_memo:
+            return below_memo[net]
+        below_memo[net] = collections.Counter()
+        total = collections.Counter()
+        for name, pin in loads[net]:
+            master, pins = instances[name]
+            if master.startswith("ICG"):
+                if pin == "CLK":
+                    for out_net in pins.get("GCLK", []):
+                        total.update(below(out_net))
+            elif master in sequential or master in macros:
+                total[name_unit(name)] += 1
+            elif name in clock_cells:
+                for out_pin in outputs[master]:
+                    for out_net in pins.get(out_pin, []):
+                        total.update(below(out_net))
+        below_memo[net] = total
+        return total
+
+    tree_unit = collections.Counter()
+    for name in clock_cells:
+        master, pins = instances[name]
+        sinks = collections.Counter()
+        for out_pin in outputs[master]:
+            for out_net in pins.get(out_pin, []):
+                sinks.update(below(out_net))
+        count = sum(sinks.values())
+        for unit, number in (sinks.items() if count else [("top", 1)]):
+            tree_unit[unit] += power[name][4] * number / max(count, 1)
+
+    registers = collections.Counter()
+    gated = collections.Counter()
+    edges = collections.Counter()
+    gate_power = collections.Counter()
+    for name in instances:
+        if kinds[name] in ("flops", "macros"):
+            registers[name_unit(name)] += 1
+    for row in gate_rows:
+        for unit, share in units[row[0]].items():
+            gate_power[unit] += share * row[3]
+    behind_gate = {sink for sinks in gates.values() for sink in sinks}
+    flop_power = collections.defaultdict(collections.Counter)
+    for name in instances:
+        if kinds[name] == "flops":
+            flop_power[name_unit(name)]["gated" if name in behind_gate else "free"] += power[name][4]
+    for gate, sinks in gates.items():
+        gated_net = instances[gate][1].get("GCLK", [""])[0]
+        passed = duty[gated_net][1] / duty["clk"][1] if gated_net in duty and duty.get("clk", (0, 0))[1] else None
+        for sink in sinks:
+            gated[name_unit(sink)] += 1
+            if passed is not None:
+                edges[name_unit(sink)] += passed
+    print_table(["unit", "registers", "gated", "edges passed", "tree mW", "ICG mW", "gated flops mW",
+                 "free flops mW"],
+                [[unit, str(registers[unit]), str(gated[unit]),
+                  f"{edges[unit] / gated[unit]:.3f}" if gated[unit] and duty else "-",
+                  f"{1e3 * tree_unit[unit]:.3f}", f"{gate_power[unit]:.3f}",
+                  f"{1e3 * flop_power[unit]['gated']:.3f}", f"{1e3 * flop_power[unit]['free']:.3f}"]
+                 for unit in UNIT_NAMES if registers[unit] or tree_unit[unit]],
+                "Clock network by the unit it clocks (registers include macros; edges passed is the mean share "
+                "of clock edges that reach a gated register)")
 
     # Sign-off's groups
     if arguments.report:
@@ -428,7 +498,7 @@ def main():
             if key not in figures:
                 print(f"FAIL power_split: {key} not in {arguments.report}")
                 return 1
-            rows.append([key, f"{figures[key]:.3f}", f"{1e3 * value:.3f}"])
+            rows.append([key, f"{figures[key]:.4f}", f"{1e3 * value:.4f}"])
             worst = max(worst, abs(figures[key] - 1e3 * value))
         print_table(["group", "report", "this table"], rows, "Against the report's power groups (mW)")
         if worst > 0.01:
