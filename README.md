@@ -159,9 +159,19 @@ a hierarchy of blocks does not apply. Routing layers are sign-off's own routing 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), OpenROAD-flow-scripts with
-the ASAP7 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3 with the packages in
-`model/requirements.txt` (`zstandard` decodes every section in the model's test).
+the ASAP7 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, OpenSTA (`sta`, for
+the views check), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3
+with the packages pinned in `requirements.txt`:
+
+| package | used by |
+|---|---|
+| `numpy` | the drop maps (`checks/ir_maps.py`, run by `make views` and `make checks`) and the scan flush (`checks/scan_flush.py`) |
+| `pytest` | the model's test |
+| `zstandard` | the model's test, which decodes every section |
+
+`python3 -m pip install -r requirements.txt` installs them, as CI does in a fresh virtual
+environment. No script imports KLayout's or OpenROAD's Python modules: the Tcl scripts run in
+the `openroad` and `sta` binaries.
 
 ## Use
 
