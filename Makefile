@@ -166,8 +166,8 @@ signoff-run:
 
 # Hand-off views
 # Each view is remade only when its own inputs change, one openroad session
-# for each timing corner. RUN names the run in the manifest (make views RUN=08)
-# and is kept for later calls.
+# for each mode and timing corner. RUN names the run in the manifest and the
+# constraints (make views RUN=08) and is kept for later calls.
 RUN_STAMP := build/views.run
 RUN       ?= $(or $(shell cat $(RUN_STAMP) 2>/dev/null),unnamed)
 ifneq ($(filter views checks check-views bad-inputs,$(MAKECMDGOALS)),)
@@ -175,13 +175,16 @@ $(shell mkdir -p $(dir $(RUN_STAMP)) && echo "$(RUN)" | cmp -s - $(RUN_STAMP) ||
 endif
 DESIGN    := fecamp_hle
 VIEWS_DIR := build/views
+CORNERS   := slow fast
+# bist runs on clk with func's port budgets, so func's models serve it.
 VIEW_PHYSICAL := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .pins.csv .v .spef)
-VIEW_MODELS   := $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
-VIEW_SDC      := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc)))
+VIEW_MODELS   := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDC      := $(foreach mode,func shift bist,$(foreach corner,$(CORNERS),$(VIEWS_DIR)/sdc/$(mode)_$(corner).sdc))
 VIEW_IR       := $(addprefix $(VIEWS_DIR)/ir/,VDD_drop.png VSS_drop.png maps.log drop.txt)
 VIEW_FILES    := $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_PHYSICAL) $(VIEW_MODELS) $(VIEW_SDC) $(VIEW_IR)
 VIEWS_RUN      = ODB=$(FINAL_ODB) OUT=$(VIEWS_DIR) SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
 	SDC=views/views.sdc openroad -no_init -threads 2 -exit
+VIEW_MODE      = MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*))
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -193,13 +196,16 @@ $(VIEW_PHYSICAL) &: $(FINAL_ODB) views/physical.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) views/physical.tcl
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN).spef views/timing.tcl views/views.sdc \
-		constraints/func.sdc constraints/core_clock.sdc constraints/common.sdc
-	CORNER=$* $(VIEWS_RUN) views/timing.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN).spef views/timing.tcl views/corner.tcl views/views.sdc \
+		$(wildcard constraints/*.sdc)
+	$(VIEW_MODE) $(VIEWS_RUN) views/timing.tcl
 
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Constraints of each mode and corner, with the port budgets resolved on the
+# final database and nothing sourced
+$(VIEWS_DIR)/sdc/%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN).spef views/constraints.tcl views/corner.tcl \
+		$(wildcard constraints/*.sdc) $(RUN_STAMP)
+	$(VIEW_MODE) RUN="$(RUN)" ODB=$(FINAL_ODB) SPEF=$(VIEWS_DIR)/$(DESIGN).spef OUT=$@ \
+	  openroad -no_init -threads 2 -exit views/constraints.tcl
 
 # Drop maps of sign-off's power-virus run, with the power and workload it used
 $(VIEW_IR) &: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(SIGNOFF_OUT)/report.json \

@@ -107,14 +107,15 @@ expect ir_estimate "no M9 feed points for VDD" env ODB=$odb NET=VDD \
 expect placed_power "FAIL placed_power" env ODB=$bad/missing.odb OUT=$bad/placed_power \
   openroad -no_init -exit checks/placed_power.tcl
 
-# Views: the slow timing model cut short
+# Views: the functional model at SS cut short
 if want views; then
   rm -rf $bad/views
   mkdir -p $bad/views
   ln -s "$(realpath build/views)"/* $bad/views/
-  rm $bad/views/fecamp_hle_slow.lib
-  head -c 60000 build/views/fecamp_hle_slow.lib >$bad/views/fecamp_hle_slow.lib
-  expect views "fecamp_hle_slow.lib" env ODB=$odb VIEWS=$bad/views openroad -no_init -threads 2 -exit checks/views.tcl
+  rm $bad/views/fecamp_hle_func_slow.lib
+  head -c 60000 build/views/fecamp_hle_func_slow.lib >$bad/views/fecamp_hle_func_slow.lib
+  expect views "fecamp_hle_func_slow.lib" env ODB=$odb VIEWS=$bad/views OUT=$bad/views_check \
+    openroad -no_init -threads 2 -exit checks/views.tcl
 fi
 
 # Views: the first VDD pin of the abstract stretched over its whole M9 strap
@@ -126,10 +127,10 @@ if want views; then
   awk '/^  PIN VDD$/ { pin = 1 } pin && $1 == "RECT" && !done { $3 = "2.151"; $5 = "197.109"; done = 1 } { print }' \
     build/views/fecamp_hle.lef >$bad/views_supply/fecamp_hle.lef
   expect views_supply "FAIL LEF supply pin VDD rect" \
-    env ODB=$odb VIEWS=$bad/views_supply openroad -no_init -threads 2 -exit checks/views.tcl
+    env ODB=$odb VIEWS=$bad/views_supply OUT=$bad/views_supply_check openroad -no_init -threads 2 -exit checks/views.tcl
 fi
 
-# Views: the functional SDC edited after the manifest was written
+# Views: the functional SDC at SS edited after the manifest was written
 if want views; then
   rm -rf $bad/views_manifest
   mkdir -p $bad/views_manifest/sdc
@@ -137,10 +138,43 @@ if want views; then
     [ "$file" = build/views/sdc ] || ln -s "$(realpath $file)" $bad/views_manifest/
   done
   ln -s "$(realpath build/views/sdc)"/* $bad/views_manifest/sdc/
-  rm $bad/views_manifest/sdc/func.sdc
-  { cat build/views/sdc/func.sdc; echo "set_load 20 [all_outputs]"; } >$bad/views_manifest/sdc/func.sdc
-  expect views_manifest "FAIL manifest sdc/func.sdc sha256 differs" \
-    env ODB=$odb VIEWS=$bad/views_manifest openroad -no_init -threads 2 -exit checks/views.tcl
+  rm $bad/views_manifest/sdc/func_slow.sdc
+  { cat build/views/sdc/func_slow.sdc; echo "set_load 20 [all_outputs]"; } >$bad/views_manifest/sdc/func_slow.sdc
+  expect views_manifest "FAIL manifest sdc/func_slow.sdc sha256 differs" \
+    env ODB=$odb VIEWS=$bad/views_manifest OUT=$bad/views_manifest_check CORNERS=slow \
+    openroad -no_init -threads 2 -exit checks/views.tcl
+fi
+
+# Views: the functional SDC at SS sourcing the shared settings, as constraints/ does,
+# which the top level does not have
+if want views; then
+  rm -rf $bad/views_source
+  mkdir -p $bad/views_source/sdc
+  for file in build/views/*; do
+    [ "$file" = build/views/sdc ] || ln -s "$(realpath $file)" $bad/views_source/
+  done
+  ln -s "$(realpath build/views/sdc)"/* $bad/views_source/sdc/
+  rm $bad/views_source/sdc/func_slow.sdc
+  sed '/^current_design/a source [file join [file dirname [info script]] common.sdc]' \
+    build/views/sdc/func_slow.sdc >$bad/views_source/sdc/func_slow.sdc
+  expect views_source "FAIL view sdc/func_slow.sdc: sdc sources" \
+    env ODB=$odb VIEWS=$bad/views_source OUT=$bad/views_source_check CORNERS=slow \
+    openroad -no_init -threads 2 -exit checks/views.tcl
+fi
+
+# Views: the shift SDC at FF without an input delay on s_axis_tvalid
+if want views; then
+  rm -rf $bad/views_port
+  mkdir -p $bad/views_port/sdc
+  for file in build/views/*; do
+    [ "$file" = build/views/sdc ] || ln -s "$(realpath $file)" $bad/views_port/
+  done
+  ln -s "$(realpath build/views/sdc)"/* $bad/views_port/sdc/
+  rm $bad/views_port/sdc/shift_fast.sdc
+  grep -v '^set_input_delay .*{s_axis_tvalid}' build/views/sdc/shift_fast.sdc >$bad/views_port/sdc/shift_fast.sdc
+  expect views_port "FAIL view sdc/shift_fast.sdc: sdc port s_axis_tvalid unconstrained" \
+    env ODB=$odb VIEWS=$bad/views_port OUT=$bad/views_port_check CORNERS=fast \
+    openroad -no_init -threads 2 -exit checks/views.tcl
 fi
 
 # Views: the GDS merged again, which changes only the dates in its library and cell records
@@ -152,7 +186,7 @@ if want views; then
   $python -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[10:12] = (int.from_bytes(data[10:12], "big") ^ 1).to_bytes(2, "big"); open(sys.argv[2], "wb").write(data)' \
     build/views/fecamp_hle.gds $bad/views_gds/fecamp_hle.gds
   expect views_gds "FAIL signed_off_gds" \
-    env ODB=$odb VIEWS=$bad/views_gds openroad -no_init -threads 2 -exit checks/views.tcl
+    env ODB=$odb VIEWS=$bad/views_gds OUT=$bad/views_gds_check CORNERS=slow openroad -no_init -threads 2 -exit checks/views.tcl
 fi
 
 # Drop maps: a voltage file with an unparsable line and an empty one

@@ -22,6 +22,13 @@ proc read_text {path} {
   return $text
 }
 
+proc head_bytes {path count} {
+  set channel [open $path rb]
+  set data [read $channel $count]
+  close $channel
+  return $data
+}
+
 proc sha256 {path} {
   return [lindex [exec sha256sum $path] 0]
 }
@@ -43,11 +50,15 @@ set die_box [list 0.0 0.0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns
 # Files
 set files [list $design.gds $design.lef $design.pins.csv $design.v $design.spef \
   ir/VDD_drop.png ir/VSS_drop.png ir/drop.txt manifest.txt]
+# bist runs on clk with func's port budgets, so func's models serve it.
+set model_clocks {func clk shift scan_clk}
 foreach corner $corners {
-  lappend files ${design}_$corner.lib
-}
-foreach mode $modes {
-  lappend files sdc/$mode.sdc
+  foreach mode [dict keys $model_clocks] {
+    lappend files ${design}_${mode}_$corner.lib
+  }
+  foreach mode $modes {
+    lappend files sdc/${mode}_$corner.sdc
+  }
 }
 set present {}
 foreach name $files {
@@ -93,13 +104,21 @@ if {[catch {
       puts "$kind $view: as sign-off read it"
     }
   }
+  # Each delivered SDC names the checksum of the mode's constraints that it
+  # was written from, which must be the file that sign-off read.
   foreach mode $modes {
     set path constraints/$mode.sdc
-    if {"sdc/$mode.sdc" ni $present} continue
-    if {![dict exists $read_by_signoff $path]} {
-      miss "signed_off_sdc $path" "not in $report" "read by sign-off"
-    } elseif {[sha256 [file join $views sdc/$mode.sdc]] ne [dict get $read_by_signoff $path]} {
-      miss "view sdc/$mode.sdc" "differs" "$path as sign-off read it"
+    foreach corner $corners {
+      set name sdc/${mode}_$corner.sdc
+      if {$name ni $present} continue
+      if {![regexp {\(sha256 ([0-9a-f]{64})\)} [head_bytes [file join $views $name] 1000] -> digest]} {
+        miss "view $name source" missing "the sha256 of $path"
+      } elseif {![dict exists $read_by_signoff $path]} {
+        miss "signed_off_sdc $path" "not in $report" "read by sign-off"
+      } elseif {$digest ne [dict get $read_by_signoff $path]} {
+        miss "view $name source" "sha256 [string range $digest 0 11]" \
+          "[string range [dict get $read_by_signoff $path] 0 11], as sign-off read $path"
+      }
     }
   }
 }
@@ -107,12 +126,6 @@ if {[catch {
 # Opening and closing records
 # A GDS starts with a HEADER record, a SPEF ends with the *END of its last
 # net and a netlist with endmodule, so a cut file shows at either end.
-proc head_bytes {path count} {
-  set channel [open $path rb]
-  set data [read $channel $count]
-  close $channel
-  return $data
-}
 proc tail_text {path count} {
   set channel [open $path r]
   seek $channel [expr {max(0, [file size $path] - $count)}]
@@ -349,85 +362,137 @@ if {"$design.pins.csv" in $present} {
 
 # Timing models
 # read_liberty stops at a cut file. Every signal port, bus bits included, must
-# be a pin of the model with the database's direction. The clock carries the
-# insertion delay, and every port with a budget in func has an arc to clk.
-# test_mode and scan_en are held there, and test_mode holds the scan outputs.
-set unconstrained {clk scan_clk test_mode scan_en scan_out*}
+# be a pin of each model with the database's direction. The mode's clock
+# carries the insertion delay, and every port with a budget in the mode has an
+# arc to that clock. In func, test_mode and scan_en are held and test_mode
+# holds the scan outputs. In shift, test_mode is held and clk is blocked at
+# the clock multiplexer.
+set unconstrained {func {clk scan_clk test_mode scan_en scan_out*} shift {clk scan_clk test_mode}}
+# The models share one cell name, and read_liberty compares each with the first.
+suppress_message STA 1111
 foreach corner $corners {
-  set name ${design}_$corner.lib
-  if {$name ni $present} continue
-  if {[catch {read_liberty [file join $views $name]} message]} {
-    miss "view $name" unreadable Liberty
-    continue
-  }
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
-  if {$cell eq ""} {
-    miss "view $name cell" missing ${design}_$corner/$design
-    continue
-  }
-  set arcs {}
-  foreach arc_set [$cell timing_arc_sets] {
-    set from [$arc_set from]
-    set to [$arc_set to]
-    set role [$arc_set role]
-    if {$from ne "NULL" && [$from bus_name] eq "clk"} {
-      dict lappend arcs [$to bus_name] $role
-    } elseif {$to ne "NULL"} {
-      dict lappend arcs [$to bus_name] $role
-    }
-  }
-  set found 0
-  set timed 0
-  foreach port $ports {
-    if {[$port getSigType] in {POWER GROUND}} continue
-    set pin_name [$port getName]
-    set pin [$cell find_liberty_port $pin_name]
-    if {$pin eq "NULL"} {
-      miss "$name pin $pin_name" missing present
+  dict for {mode clock} $model_clocks {
+    set name ${design}_${mode}_$corner.lib
+    if {$name ni $present} continue
+    if {[catch {read_liberty [file join $views $name]} message]} {
+      miss "view $name" unreadable Liberty
       continue
     }
-    set direction [dict get {INPUT input OUTPUT output INOUT bidirect} [$port getIoType]]
-    if {[sta::liberty_port_direction $pin] ne $direction} {
-      miss "$name pin $pin_name direction" [sta::liberty_port_direction $pin] $direction
+    set cell [get_lib_cells -quiet ${design}_${mode}_$corner/$design]
+    if {$cell eq ""} {
+      miss "view $name cell" missing ${design}_${mode}_$corner/$design
+      continue
     }
-    incr found
-    set held 0
-    foreach pattern $unconstrained {
-      if {[string match $pattern $pin_name]} {
-        set held 1
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      set to [$arc_set to]
+      set role [$arc_set role]
+      if {$from ne "NULL" && [$from bus_name] eq $clock} {
+        dict lappend arcs [$to bus_name] $role
+      } elseif {$to ne "NULL"} {
+        dict lappend arcs [$to bus_name] $role
       }
     }
-    if {$held} continue
-    if {![dict exists $arcs $pin_name]} {
-      miss "$name pin $pin_name" "no timing arc" "an arc to clk"
-    } else {
-      incr timed
+    set found 0
+    set timed 0
+    foreach port $ports {
+      if {[$port getSigType] in {POWER GROUND}} continue
+      set pin_name [$port getName]
+      set pin [$cell find_liberty_port $pin_name]
+      if {$pin eq "NULL"} {
+        miss "$name pin $pin_name" missing present
+        continue
+      }
+      set direction [dict get {INPUT input OUTPUT output INOUT bidirect} [$port getIoType]]
+      if {[sta::liberty_port_direction $pin] ne $direction} {
+        miss "$name pin $pin_name direction" [sta::liberty_port_direction $pin] $direction
+      }
+      incr found
+      set held 0
+      foreach pattern [dict get $unconstrained $mode] {
+        if {[string match $pattern $pin_name]} {
+          set held 1
+        }
+      }
+      if {$held} continue
+      if {![dict exists $arcs $pin_name]} {
+        miss "$name pin $pin_name" "no timing arc" "an arc to $clock"
+      } else {
+        incr timed
+      }
     }
+    set clock_roles [expr {[dict exists $arcs $clock] ? [dict get $arcs $clock] : {}}]
+    if {![string match "*clock tree path*" [string tolower $clock_roles]]} {
+      miss "$name pin $clock" "no clock tree path" "insertion delay arcs"
+    }
+    puts "$name: $found signal ports found as pins, $timed with arcs to $clock"
   }
-  set clock_roles [expr {[dict exists $arcs clk] ? [dict get $arcs clk] : {}}]
-  if {![string match "*clock tree path*" [string tolower $clock_roles]]} {
-    miss "$name pin clk" "no clock tree path" "insertion delay arcs"
-  }
-  puts "$name: $found signal ports found as pins, $timed with arcs to clk"
 }
 
 # Constraints
-# Each mode's SDC and every file that it sources stand in sdc/.
+# Each delivered SDC must stand alone: it names no reference pin, whose
+# arrival would depend on the layout, and it is read in a bare sta session
+# with the kit's Liberty of its corner and the views' netlist only. There no
+# command may fail, no file may be sourced and no port may be unconstrained.
+# The sessions run SDC_JOBS at a time.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sdc_logs [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/views"}]
+set sdc_jobs [expr {[info exists ::env(SDC_JOBS)] ? $::env(SDC_JOBS) : 3}]
+file mkdir $sdc_logs
+set sessions {}
 foreach mode $modes {
-  if {"sdc/$mode.sdc" ni $present} continue
-  set queue [list $mode.sdc]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue file]
-    if {$file in $seen} continue
-    lappend seen $file
-    set path [file join $views sdc $file]
-    if {![file isfile $path]} {
-      miss "view sdc/$file" missing "sourced by sdc/$mode.sdc"
+  foreach corner $corners {
+    set name sdc/${mode}_$corner.sdc
+    if {$name ni $present || "$design.v" ni $present} continue
+    set path [file join $views $name]
+    set text [read_text $path]
+    if {[regexp -line {^\s*(source|read_sdc|include)\s} $text]} {
+      miss "view $name" "sources a file" "self-contained"
+    }
+    if {[string match "*-reference_pin*" $text]} {
+      miss "view $name" "a -reference_pin" "budgets as numbers"
+    }
+    if {![regexp -line {^# Written by views/constraints.tcl for run (.+) from } $text -> sdc_run($name)]} {
+      miss "view $name run" missing "the run that wrote it"
+    }
+    set process [dict get {slow SS fast FF} $corner]
+    set libraries [lsort [glob $lib_dir/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_*.lib*]]
+    foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64} {
+      lappend libraries $lib_dir/$macro.lib
+    }
+    lappend sessions [list $name $path $libraries $sdc_logs/${mode}_$corner.log]
+  }
+}
+while {[llength $sessions]} {
+  set batch [lrange $sessions 0 [expr {$sdc_jobs - 1}]]
+  set sessions [lrange $sessions $sdc_jobs end]
+  set running {}
+  foreach session $batch {
+    lassign $session name path libraries log
+    set channel [open [list | env LIBERTY=$libraries NETLIST=[file join $views $design.v] DESIGN=$design SDC=$path \
+      sta -no_init -no_splash -exit $root/checks/views_sdc.tcl >$log 2>@1] w]
+    lappend running $channel $session
+  }
+  foreach {channel session} $running {
+    lassign $session name path libraries log
+    catch {close $channel}
+    if {[catch {read_text $log} output]} {
+      miss "view $name" "no log of its sta session" $log
       continue
     }
-    foreach {-> sourced} [regexp -all -inline -line {^\s*source\s.*?(\w+\.sdc)\]?\s*$} [read_text $path]] {
-      lappend queue $sourced
+    set start [string first "SDC START" $output]
+    foreach line [split [string range $output [expr {max($start, 0)}] end] "\n"] {
+      if {[string match "FAIL *" $line]} {
+        miss "view $name: [string range $line 5 end]" "in a bare sta session" none
+      } elseif {[regexp {^(Warning|Error)} $line]} {
+        miss "view $name" "'$line'" "no warning in a bare sta session"
+      }
+    }
+    if {$start < 0 || ![regexp -line {^PASS sdc } $output]} {
+      miss "view $name" "no pass in its bare sta session" "PASS ($log)"
+    } else {
+      puts "$name: [lindex [regexp -inline -line {^ports: .*$} $output] 0]"
     }
   }
 }
@@ -498,6 +563,11 @@ if {"manifest.txt" in $present} {
   }
   if {![info exists run]} {
     set run "?"
+  }
+  foreach {name written} [array get sdc_run] {
+    if {$written ne $run} {
+      miss "view $name run" $written "$run, as in the manifest"
+    }
   }
   puts "manifest: [dict size $listed] views listed, run $run"
 }

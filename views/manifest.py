@@ -5,6 +5,7 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -57,6 +58,14 @@ def main():
         f"# sign-off: {arguments.report} sha256 {report_sha}, signoff {report.get('version')}, "
         f"verdict {report.get('verdict')}",
     ]
+    process = {"slow": "SS", "fast": "FF"}
+    for name, _ in views:
+        match = re.fullmatch(r"(?:\w+_)?(func|shift|bist)_(slow|fast)\.(lib|sdc)", os.path.basename(name))
+        if match:
+            mode, corner, kind = match.groups()
+            role = "timing model" if kind == "lib" else "constraints"
+            serves = ", also for bist" if kind == "lib" and mode == "func" else ""
+            lines.append(f"# {role}: {name}, mode {mode}{serves}, corner {corner} ({process[corner]})")
     for kind, path, digest in sources:
         if path in read:
             note = "as sign-off read it" if read[path] == digest else f"sign-off read {read[path]}"

@@ -1,48 +1,16 @@
-# Timing view of the block at one corner
+# Timing model of the block in one mode at one corner
 
-set corner $::env(CORNER)
-set out $::env(OUT)
-file mkdir $out
-
-# Libraries of one corner
 # A session holds a single corner, since with two loaded the fast view gets
 # the slow corner's clock-to-output.
-set process [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    set files [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_*.lib*]
-    if {[llength $files] != 1} {
-      error "expected one $family $vt $process library, found: $files"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-
-# The macros have a typical view only, which serves both corners.
-foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-
-read_db $::env(ODB)
-set design [[ord::get_db_block] getName]
-
-# Parasitics
-# The routed block is read from its extraction. An unrouted one is estimated
-# from placement, with clock wires on M5 as in the flow.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] corner.tcl]
+set mode $::env(MODE)
+set out $::env(OUT)
+file mkdir $out
 
 source $::env(SDC)
 
 # Model
 # write_timing_model sets the SDC's port delays, loads and derates aside, the
 # SRAMs' wider derate included, so the top derates the block as one cell.
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
 report_clock_latency -include_internal_latency
