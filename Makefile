@@ -167,9 +167,12 @@ signoff-run:
 # Hand-off views
 # Each view is remade only when its own inputs change, one openroad session
 # for each mode and timing corner. RUN names the run in the manifest and the
-# constraints (make views RUN=08) and is kept for later calls.
+# constraints (make views RUN=08) and is kept for later calls. Without it, the
+# views are named by the commit that makes them.
 RUN_STAMP := build/views.run
-RUN       ?= $(or $(shell cat $(RUN_STAMP) 2>/dev/null),unnamed)
+RUN_SAVED := $(shell cat $(RUN_STAMP) 2>/dev/null)
+RUN_COMMIT = $(or $(addprefix commit ,$(shell git rev-parse --short HEAD 2>/dev/null)),unnamed)
+RUN       ?= $(if $(filter-out commit unnamed,$(firstword $(RUN_SAVED))),$(RUN_SAVED),$(RUN_COMMIT))
 ifneq ($(filter views checks check-views bad-inputs,$(MAKECMDGOALS)),)
 $(shell mkdir -p $(dir $(RUN_STAMP)) && echo "$(RUN)" | cmp -s - $(RUN_STAMP) || echo "$(RUN)" > $(RUN_STAMP))
 endif
