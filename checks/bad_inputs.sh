@@ -68,8 +68,10 @@ if want clock_tree; then
 fi
 
 # Floorplan: a clock gate's SE tied low, a gate behind another, an SRAM clock pin off its gate
-expect floorplan_clock_gates "SRAM clock pins not behind an ICG" \
-  env CHECK_ODB=$results/3_3_place_gp.odb openroad -no_init -exit tests/cases/floorplan_bad_clock_gates.tcl
+if want floorplan; then
+  expect floorplan_clock_gates "SRAM clock pins not behind an ICG" \
+    env CHECK_ODB=$results/3_3_place_gp.odb openroad -no_init -exit tests/cases/floorplan_bad_clock_gates.tcl
+fi
 
 # BIST paths: the select's paths made false in bist
 if want bist_paths; then
@@ -98,14 +100,18 @@ if want power_sources; then
 fi
 
 # Drop estimate: the VDD feed points left out
-sed '/^sources.VDD/,/^\]/d' signoff/power_sources.toml >$bad/no_vdd_sources.toml
-expect ir_estimate "no M9 feed points for VDD" env ODB=$odb NET=VDD \
-  POWERS=build/signoff/fecamp_hle/power/instances.tsv SOURCES=$bad/no_vdd_sources.toml OUT=$bad/ir_estimate \
-  openroad -no_init -threads 1 -exit checks/ir_estimate.tcl
+if want ir_estimate; then
+  sed '/^sources.VDD/,/^\]/d' signoff/power_sources.toml >$bad/no_vdd_sources.toml
+  expect ir_estimate "no M9 feed points for VDD" env ODB=$odb NET=VDD \
+    POWERS=build/signoff/fecamp_hle/power/instances.tsv SOURCES=$bad/no_vdd_sources.toml OUT=$bad/ir_estimate \
+    openroad -no_init -threads 1 -exit checks/ir_estimate.tcl
+fi
 
 # Placed power: no database
-expect placed_power "FAIL placed_power" env ODB=$bad/missing.odb OUT=$bad/placed_power \
-  openroad -no_init -exit checks/placed_power.tcl
+if want placed_power; then
+  expect placed_power "FAIL placed_power" env ODB=$bad/missing.odb OUT=$bad/placed_power \
+    openroad -no_init -exit checks/placed_power.tcl
+fi
 
 # Views: the functional model at SS cut short
 if want views; then

@@ -23,7 +23,8 @@ Hand-off views
 ==============
 
 ``make views RUN=NN`` writes the views to ``build/views`` from the final database, its GDS and
-sign-off's output, without running the flow. Each view is remade only when its own inputs
+sign-off's output, without running the flow. Without ``RUN`` the views are named by the
+commit that made them (``commit abc1234``). Each view is remade only when its own inputs
 change, so a second call does nothing. ``FINAL_ODB`` in the Makefile names the database (by
 default the flow's ``6_final.odb``, with its GDS and netlist beside it). ``make check-views``
 runs the views check (``checks/views.tcl``).
@@ -42,33 +43,129 @@ runs the views check (``checks/views.tcl``).
        footprints, every layer obstructed over the whole outline
    * - ``fecamp_hle.pins.csv``
      - every signal pin with its direction, side, layer, centre and size
-   * - ``fecamp_hle_slow.lib``, ``fecamp_hle_fast.lib``
-     - timing models of ``func`` at SS (0.63 V, 100 C) and FF, each written in a session that
-       held only its own corner
+   * - ``fecamp_hle_func_slow.lib``, ``fecamp_hle_func_fast.lib``
+     - timing models of ``func`` on ``clk`` at SS (0.63 V, 100 C) and FF. They serve
+       ``bist`` too
+   * - ``fecamp_hle_shift_slow.lib``, ``fecamp_hle_shift_fast.lib``
+     - timing models of ``shift`` on ``scan_clk`` at SS and FF
    * - ``fecamp_hle.v``
      - netlist with the 16 scan chains, without taps, decap and fill
    * - ``fecamp_hle.spef``
      - parasitics extracted from the final database (the kit has one set of rules, so one
        file serves both corners)
-   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc``
-     - the constraints of the three modes as sign-off read them, with ``common.sdc`` and
-       ``core_clock.sdc``, which they source
+   * - ``sdc/func_slow.sdc``, ``sdc/func_fast.sdc``, ``sdc/shift_slow.sdc``,
+       ``sdc/shift_fast.sdc``, ``sdc/bist_slow.sdc``, ``sdc/bist_fast.sdc``
+     - the constraints of each mode at each corner, self-contained, with the port budgets
+       as numbers
    * - ``ir/VDD_drop.png``, ``ir/VSS_drop.png``, ``ir/drop.txt``
      - static drop maps of the power-virus run on each rail, with the power and workload that
        gave them
    * - ``manifest.txt``
-     - sha256 of every view, the run, the commit that made them, and the checksums of the
-       database and GDS against those that sign-off read (``sha256sum -c manifest.txt``)
+     - the run, the commit that made the views, each model and SDC with its mode and corner,
+       sha256 of every view, and the checksums of the database and GDS against those that
+       sign-off read (``sha256sum -c manifest.txt``)
 
-The models are written from ``func.sdc`` with the input drivers left out, because
-``write_timing_model`` would otherwise add the clock port's driver to every arc. They carry
-no derate, so the top level derates the block as one cell. The SDC files source the installed
-sign-off helper (``/opt/signoff/sdc.tcl``) to count budgets from the mean clock arrival.
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in an openroad session that holds one corner
+only, because with both corners loaded the fast view got the slow corner's clock-to-output.
+The session reads the mode's constraints with the input drivers left out, since
+``write_timing_model`` would otherwise add the clock port's driver to every arc. The models
+carry no derate, so the top level derates the block as one cell.
+
+``bist`` has no model of its own. It runs on ``clk`` with the same port budgets as ``func``
+and holds ``test_mode`` and ``scan_en`` at 0 as ``func`` does. The two modes differ only in
+the BIST select, which ``func`` holds off and ``bist`` leaves free, and the select and the
+SRAM collars that it steers lie wholly inside the block. A model sees only the arcs from the
+ports to the first and last registers and the clock tree, so it is the same in both modes.
+To check this, a ``bist`` model at SS was written from run 17's database in a scratch folder
+and compared with ``fecamp_hle_func_slow.lib`` table by table. Both have the same 157 pins
+and the same 541 tables (the clock tree paths of ``clk``, clock-to-output of every output,
+setup and hold of every timed input). All values agree except four setup constraints, on
+``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tdata[31]``, which are
+0.2 ps longer in ``bist``. These inputs decode the configuration packet that starts BIST, and
+their port slack at SS is about 150 ps, so the ``func`` model serves. The fast corner was not
+compared.
+
+Constraints
+-----------
+
+The SDC files in ``sdc/`` stand alone: they source nothing and name no reference pin, so any
+SDC reader with the kit's Liberty and the netlist takes them. ``views/constraints.tcl``
+writes each one in an openroad session with one corner's libraries, the final database and
+its parasitics. It reads ``constraints/MODE.sdc`` as sign-off does, writes the result with
+``write_sdc`` (in ps and fF, which the file declares with ``set_units``), and turns every
+port delay that counts from the clock arrival at a register into a plain number. The
+header names the run, the checksum of the constraints it came from, the mean clock arrival
+and the register used. The BIST select registers that ``func`` holds off are named pin by
+pin, and each exception keeps its reason as a comment.
+
+The budgets count from the mean clock arrival at the block's registers, which sign-off finds
+on the layout (a ``-reference_pin`` at the register nearest the mean). OpenSTA counts such a
+delay from that register's late arrival for ``-max`` and its early arrival for ``-min``,
+derates included. An input delay therefore becomes the budget plus that arrival, and an
+output delay the budget minus it.
+
+.. list-table:: Clock arrivals behind the numbers (run 17, ps)
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
+
+   * - Mode
+     - Corner
+     - Mean arrival
+     - Register, early
+     - Register, late
+     - ``s_axis`` input, ``-max``
+   * - ``func``, ``bist``
+     - SS
+     - 276.5
+     - 252.4
+     - 300.7
+     - 700.7
+   * - ``func``, ``bist``
+     - FF
+     - 192.4
+     - 176.8
+     - 208.0
+     - 608.0
+   * - ``shift``
+     - SS
+     - 275.2
+     - 251.4
+     - 299.0
+     - 4,299.0
+   * - ``shift``
+     - FF
+     - 191.3
+     - 176.0
+     - 206.6
+     - 4,206.6
+
+The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 17 to 0.1 ps. Counting
+from the mean itself would have given the splitter 24 ps more at SS than sign-off allowed.
+Because the arrivals move by about 84 ps between SS and FF, one number cannot serve both
+corners, so there is one file per mode and corner. Each is read with the Liberty of its
+corner, as a multi-corner analysis pairs one constraint set with one library set, and the
+file names match the models'. The numbers belong to this layout. A new layout needs new
+files, which ``make views`` writes from its database.
+
+The files were compared with sign-off's own reading of ``constraints/`` on run 17's
+database and extracted parasitics. For ``func`` at SS and ``shift`` at FF, the worst setup
+and hold slack of every port in each direction agreed within 0.001 ps (269 and 303 port
+figures). The worst setup slack was 3.1 ps and 5,205.7 ps, and hold 11.4 ps and 4.6 ps,
+with either file. The other four files were not compared this way. The views check reads
+every file in a bare ``sta`` session with only the kit's Liberty of its corner and
+``fecamp_hle.v``, and fails if a command fails or warns, a file is sourced, or a path from
+or to a port ends unconstrained.
 
 Run 17's views were made from the final files alone: the views check finds the database and
 the GDS to be the ones that sign-off read, and a second ``make views`` rebuilds nothing. Its
-manifest is ``runs/17_views_manifest.txt``. Run 07's GDS, by contrast, was merged again after
-sign-off by the old views target and differed from the signed-off one in its record dates.
+manifest is ``runs/17_views_manifest.txt``. That run's SDC files were copies of
+``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it had models of ``func``
+only, named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run 07's GDS, by contrast,
+was merged again after sign-off by the old views target and differed from the signed-off one
+in its record dates.
 
 Outline and pins
 ================
@@ -287,8 +384,8 @@ input driver of the sign-off constraints on ``clk``.
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
 late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. The timing
 models carry the same tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-``clk`` (rise): 229.4 and 313.2 ps in ``fecamp_hle_slow.lib``, 159.4 and 224.5 ps in
-``fecamp_hle_fast.lib``, without the input driver. The SRAM clock pins load the tree with the
+``clk`` (rise): 229.4 and 313.2 ps in ``fecamp_hle_func_slow.lib``, 159.4 and 224.5 ps in
+``fecamp_hle_func_fast.lib``, without the input driver. The SRAM clock pins load the tree with the
 capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
 pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
 in the trunk (132.7 ps against 134.4 ps at SS).
