@@ -570,3 +570,69 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        and then wrote its database, where run 13's session had written its database before
        extracting. Extraction now runs only in sessions that write a SPEF and no database.
      - run 16, sign-off's ``routing``, ``lvs`` and ``drc``
+
+Review of the hand-off
+======================
+
+The release review worked through the hand-off of release 1.0 (run 17) as the top-level
+owner receives it. Four findings held. The figures are from run 17's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 9 22 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - V-1
+     - ``views/sdc/func.sdc`` was a copy of ``constraints/func.sdc``. Read at the top level,
+       it sources ``core_clock.sdc``, which sources ``/opt/signoff/sdc.tcl``, the sign-off
+       tool's installed helper, and counts the port budgets from a register that the helper
+       finds on the routed block. Without the helper the file stops at that line, and the
+       BIST select's case analysis is found by a loop over the block's registers.
+     - high
+     - fixed
+     - ``make views`` writes self-contained SDC of ``func``, ``shift`` and ``bist`` at each
+       corner, with every budget resolved to a number on the final database (for example
+       700.7 ps for the 400 ps input budget of ``func`` at SS), the select pins named, and
+       the run and mean arrival in the header.
+     - ``checks/views.tcl`` reads each file in a bare ``sta`` session. Bad inputs
+       ``views_source`` (a file that sources ``common.sdc``) and ``views_port`` (an input
+       delay removed) fail it. Port slacks equal sign-off's reading within 0.001 ps
+       (``func`` at SS, ``shift`` at FF)
+   * - V-2
+     - The hand-off had Liberty models of ``func`` only, with every arc on ``clk`` and
+       ``scan_en`` held. A top level that times scan shift on ``scan_clk`` finds no arc of
+       the block on that clock, so its shift paths into and out of the block go untimed.
+     - medium
+     - fixed
+     - Models of ``shift`` at SS and FF, each written in a session of its own from the
+       mode's constraints without input drivers. ``bist`` is served by the ``func`` models,
+       since it differs from ``func`` only inside the block.
+     - ``checks/views.tcl``: 155 ports in each of the four models, 152 with arcs to
+       ``scan_clk`` in ``shift``. A scratch ``bist`` model at SS matched ``func``'s 541
+       tables except four setup values, 0.2 ps longer
+   * - V-3
+     - ``checks/ir_maps.py`` and ``checks/scan_flush.py`` import ``numpy``, which neither the
+       README nor ``model/requirements.txt`` named. In an environment built from that list,
+       ``checks/ir_maps.py`` stops with ``ModuleNotFoundError: No module named 'numpy'``,
+       so ``make views`` stops at the drop maps and ``make checks`` fails two checks.
+     - medium
+     - fixed
+     - ``requirements.txt`` pins every package that the checks, views and model import
+       (``numpy``, ``pytest``, ``zstandard``). The README names it and CI installs from it.
+     - A fresh virtual environment installed from ``requirements.txt`` imports all three,
+       and ``make -n test`` runs in a clean clone with an empty home folder
+   * - V-4
+     - A clean ``make signoff`` makes the views without ``RUN``, so the manifest reads
+       ``run: unnamed`` and the views check fails with ``FAIL manifest run unnamed``. The
+       target then ends non-zero on a complete run.
+     - medium
+     - fixed
+     - The views are named by the commit that made them (``commit abc1234``) unless
+       ``RUN=NN`` is given, and a given name is kept for later calls.
+     - ``make views`` twice on run 17's files: the second call rebuilds nothing, and
+       ``make check-views`` passes

@@ -150,7 +150,7 @@ a hierarchy of blocks does not apply. Routing layers are sign-off's own routing 
 | `checks/hold_cells.tcl` | hold delay cells at the SRAM inputs and elsewhere |
 | `checks/layout.tcl` | outline, aspect, utilization, pin sides, macro orientation, SLVT share (at most 35%) |
 | `checks/power_sources.tcl` | the bump feed points of the drop analysis, and that the committed ones match the floorplan |
-| `checks/views.tcl` | the hand-off views, with every port in the LEF and in each Liberty model |
+| `checks/views.tcl` | the hand-off views, with every port in the LEF and in each Liberty model, and each SDC read alone in a bare `sta` session (`checks/views_sdc.tcl`) |
 | `checks/ir_maps.py` | a drop map of each rail from the sign-off drop run |
 | `checks/ir_estimate.tcl` | a static drop estimate of one rail at a sign-off run's power, fed at the bumps, on a database with its own grid or a rebuilt one |
 | `checks/placed_power.tcl` | the instance power of a placed database at SS, with the macros' clock energy, for the drop estimate before routing |
@@ -185,7 +185,7 @@ the `openroad` and `sta` binaries.
 | `make signoff` | the flow to GDS, the full sign-off run with `--record`, then `make checks` |
 | `make checks` | the own checks on the final database, netlist and views |
 | `make bad-inputs` | each own check on a bad input, expected to fail |
-| `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC |
+| `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty of `func` (which serves `bist`) and `shift` at the slow and fast corners, netlist, SPEF, self-contained SDC of each mode and corner, drop maps; `RUN=NN` names the run, which is otherwise the commit |
 | `make power-sources` | writes the bump feed points `signoff/power_sources.toml` from the floorplan |
 | `make ir-estimate` | the drop estimate of both rails on the final database, with `IR_PDN=flow/pdn.tcl` on its grid rebuilt |
 | `make ir-estimate-placed` | the same estimate and its drop maps on the placed database, at the placed power |
