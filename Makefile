@@ -171,8 +171,10 @@ signoff-run:
 # views are named by the commit that makes them.
 RUN_STAMP := build/views.run
 RUN_SAVED := $(shell cat $(RUN_STAMP) 2>/dev/null)
-RUN_COMMIT = $(or $(addprefix commit ,$(shell git rev-parse --short HEAD 2>/dev/null)),unnamed)
-RUN       ?= $(if $(filter-out commit unnamed,$(firstword $(RUN_SAVED))),$(RUN_SAVED),$(RUN_COMMIT))
+ifeq ($(origin RUN),undefined)
+RUN := $(if $(filter-out commit unnamed,$(firstword $(RUN_SAVED))),$(RUN_SAVED),$(or \
+	$(addprefix commit ,$(shell git rev-parse --short HEAD 2>/dev/null)),unnamed))
+endif
 ifneq ($(filter views checks check-views bad-inputs,$(MAKECMDGOALS)),)
 $(shell mkdir -p $(dir $(RUN_STAMP)) && echo "$(RUN)" | cmp -s - $(RUN_STAMP) || echo "$(RUN)" > $(RUN_STAMP))
 endif
