@@ -153,7 +153,6 @@ module fecamp_hle #(
     hle_histogram_lane u_lane (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
       .count_valid   (hist_valid[k]),
       .count_symbol  (hist_symbol[k]),
       .collect_start (hist_collect),

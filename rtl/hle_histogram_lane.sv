@@ -6,7 +6,6 @@
 module hle_histogram_lane (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        count_valid,
   input  logic [7:0]  count_symbol,
@@ -27,7 +26,7 @@ module hle_histogram_lane (
   output logic [63:0] rf_wdata
 );
 
-  // Control state (not gated)
+  // Control state
   logic       count_valid_1;
   logic       count_valid_2;
   logic       write_valid;
@@ -89,16 +88,11 @@ module hle_histogram_lane (
   assign active = count_valid | count_valid_1 | count_valid_2 | write_valid | history_valid_1 | history_valid_2 | collecting | collect_read_1 | collect_read_2;
   assign busy = active | clearing | clear_start | collect_start;
 
-  // Pipeline registers, clocked only while the lane works
-  logic lane_clk;
-
-  hle_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (active),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
-
+  // Pipeline registers
+  // Each stage loads only in the cycle that its valid bit moves in, and yosys gives each enable
+  // its own clock gate. The history words load only when a later symbol will forward from them:
+  // the first when the word just written matches one of the next two symbols, the second when it
+  // matches the next one. A word that no symbol reads is never clocked.
   logic [7:0]  symbol_1;
   logic [7:0]  symbol_2;
   logic [63:0] read_word;
@@ -111,20 +105,39 @@ module hle_histogram_lane (
   logic        forward_history_1;
   logic        forward_history_2;
   logic [5:0]  collect_address_1;
+  logic        keep_history_1;
+  logic        keep_history_2;
+
+  assign keep_history_1 = write_valid & ((write_address == symbol_1[7:2]) | (write_address == count_symbol[7:2]));
+  assign keep_history_2 = history_valid_1 & (history_address_1 == symbol_1[7:2]);
 
   // Forwarding matches are taken one stage early, against the words that will be in the write
   // and history registers when the symbol reaches stage 2.
-  always_ff @(posedge lane_clk) begin
-    symbol_1 <= count_symbol;
-    symbol_2 <= symbol_1;
-    read_word <= rf_rdata;
-    forward_write <= count_valid_2 & (symbol_2[7:2] == symbol_1[7:2]);
-    forward_history_1 <= write_valid & (write_address == symbol_1[7:2]);
-    forward_history_2 <= history_valid_1 & (history_address_1 == symbol_1[7:2]);
-    history_address_1 <= write_address;
-    history_word_1 <= write_word;
-    history_word_2 <= history_word_1;
-    collect_address_1 <= collect_address;
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      symbol_1 <= count_symbol;
+    end
+    if (count_valid_1) begin
+      symbol_2 <= symbol_1;
+      forward_write <= count_valid_2 & (symbol_2[7:2] == symbol_1[7:2]);
+      forward_history_1 <= write_valid & (write_address == symbol_1[7:2]);
+      forward_history_2 <= keep_history_2;
+    end
+    if (count_valid_1 | collect_read_1) begin
+      read_word <= rf_rdata;
+    end
+    if (write_valid) begin
+      history_address_1 <= write_address;
+    end
+    if (keep_history_1) begin
+      history_word_1 <= write_word;
+    end
+    if (keep_history_2) begin
+      history_word_2 <= history_word_1;
+    end
+    if (collecting) begin
+      collect_address_1 <= collect_address;
+    end
   end
 
   // Increment
@@ -153,9 +166,11 @@ module hle_histogram_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    write_address <= symbol_2[7:2];
-    write_word <= updated_word;
+  always_ff @(posedge clk) begin
+    if (count_valid_2) begin
+      write_address <= symbol_2[7:2];
+      write_word <= updated_word;
+    end
   end
 
   // Collect output
@@ -167,8 +182,10 @@ module hle_histogram_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    collect_index <= collect_address_1;
+  always_ff @(posedge clk) begin
+    if (collect_read_1) begin
+      collect_index <= collect_address_1;
+    end
   end
 
   assign collect_data = read_word;
