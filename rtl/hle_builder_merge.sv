@@ -168,8 +168,11 @@ module hle_builder_merge (
     end
   end
 
+  // The halves are read only in the cycle after finish_next, so they load only then.
   always_ff @(posedge clk) begin
-    stage_keys <= stage_next;
+    if (finish_next) begin
+      stage_keys <= stage_next;
+    end
   end
 
   assign low_keys = sorted_keys[7:0];
