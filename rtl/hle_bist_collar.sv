@@ -60,8 +60,23 @@ module hle_bist_collar #(
 
   always_ff @(posedge clk) begin
     check <= test_compare & read_pending;
-    for (int g = 0; g < Groups; g++) begin
-      group_mismatch[g] <= |(read_data[g*GroupWidth +: GroupWidth] ^ {GroupWidth{expected_one}});
+  end
+
+  // Group compares load only for a checked read, so they are clocked only while BIST runs.
+  // Below three groups an enable would not get a clock gate, and they load every cycle.
+  if (Groups >= 3) begin : gen_gated_compare
+    always_ff @(posedge clk) begin
+      if (test_compare & read_pending) begin
+        for (int g = 0; g < Groups; g++) begin
+          group_mismatch[g] <= |(read_data[g*GroupWidth +: GroupWidth] ^ {GroupWidth{expected_one}});
+        end
+      end
+    end
+  end else begin : gen_plain_compare
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < Groups; g++) begin
+        group_mismatch[g] <= |(read_data[g*GroupWidth +: GroupWidth] ^ {GroupWidth{expected_one}});
+      end
     end
   end
 
