@@ -189,9 +189,11 @@ module hle_encode_lane #(
   always_ff @(posedge clk) begin
     lookup_high <= lane_byte[0];
     lookup_last <= lane_last;
-    entry_high <= lookup_high;
-    entry_last <= lookup_last;
-    entry_pair <= {ct_rdata[30:16], ct_rdata[14:0]};
+    if (lookup_valid) begin
+      entry_high <= lookup_high;
+      entry_last <= lookup_last;
+      entry_pair <= {ct_rdata[30:16], ct_rdata[14:0]};
+    end
   end
 
   assign entry = entry_high ? entry_pair[29:15] : entry_pair[14:0];
