@@ -356,13 +356,37 @@ module hle_table_builder #(
       resident_keys <= merge_high;
     end
 
-    if (out_pop) begin
-      out_words[0] <= out_words[1];
+  end
+
+  // Output queue
+  // The queue moves only while a merge runs or streams, so its words load under that state
+  // decode and a copy of stage_valid. The copy keeps the clock gate's enable off stage_valid,
+  // which starts the block's worst setup path into these words. The finer load conditions stay
+  // in the data path as before.
+  logic out_stage_valid;
+  logic out_open;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_stage_valid <= 1'b0;
+    end else begin
+      out_stage_valid <= stage_start;
     end
-    if (stage_valid) begin
-      out_words[out_after_pop[0]] <= merge_low;
-      if (stage_last) begin
-        out_words[1] <= merge_high;
+  end
+
+  assign out_open = merge_running || stream_active || out_stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (out_open) begin
+      if (out_pop) begin
+        out_words[0] <= out_words[1];
+      end
+      if (stage_valid) begin
+        out_words[out_after_pop[0]] <= merge_low;
+        if (stage_last) begin
+          out_words[1] <= merge_high;
+        end
       end
     end
   end
@@ -603,7 +627,6 @@ module hle_table_builder #(
     end else begin
       list_position <= list_position + {7'b0, list_advance};
       if (list_shift) begin
-        list_window0 <= list_window1;
         list_valid0 <= list_valid1;
         list_valid1 <= 1'b0;
         list_word <= list_word + 6'd1;
@@ -612,10 +635,36 @@ module hle_table_builder #(
         list_emitted <= list_emitted + 6'd1;
         if (!list_discard && (list_free0 || list_shift)) begin
           list_valid0 <= 1'b1;
-          list_window0 <= out_words[0];
         end else if (!list_discard) begin
           list_valid1 <= 1'b1;
           list_window1 <= out_words[0];
+        end
+      end
+    end
+  end
+
+  // Front window words
+  // Each front word has a block of its own, so that synthesis takes its whole load condition as
+  // the clock enable rather than only the state test around it.
+  always_ff @(posedge clk) begin
+    if (stream_active) begin
+      if (list_shift) begin
+        list_window0 <= list_window1;
+      end
+      if (list_deliver && !list_discard && (list_free0 || list_shift)) begin
+        list_window0 <= out_words[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_TREE) begin
+      if (head_shift) begin
+        head_window0 <= head_window1;
+      end
+      if (word_valid && word_tag == 4'd2 && word_index == head_word_next) begin
+        for (int i = 0; i < 8; i++) begin
+          head_window0[i] <= word_keys[i][15:0];
         end
       end
     end
@@ -663,7 +712,6 @@ module hle_table_builder #(
           asked[head_request_slot] = 1'b1;
         end
         if (head_shift) begin
-          head_window0 <= head_window1;
           head_valid0 <= head_valid1;
           head_valid1 <= 1'b0;
           asked = {1'b0, asked[1]};
@@ -676,9 +724,6 @@ module hle_table_builder #(
           end
           if (word_index == head_word_next) begin
             head_valid0 <= 1'b1;
-            for (int i = 0; i < 8; i++) begin
-              head_window0[i] <= word_keys[i][15:0];
-            end
           end else if (word_index == head_word_next + 5'd1) begin
             head_valid1 <= 1'b1;
             for (int i = 0; i < 8; i++) begin
