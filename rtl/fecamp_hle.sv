@@ -262,6 +262,7 @@ module fecamp_hle #(
   logic            desc_done;
   logic            desc_ok;
   logic [7:0]      desc_length;
+  logic            desc_read_valid;
   logic [3:0]      desc_read_address;
   logic [63:0]     desc_read_data;
   logic            builder_idle;
@@ -295,6 +296,7 @@ module fecamp_hle #(
     .desc_done         (desc_done),
     .desc_ok           (desc_ok),
     .desc_length       (desc_length),
+    .desc_read_valid   (desc_read_valid),
     .desc_read_address (desc_read_address),
     .desc_read_data    (desc_read_data),
     .idle              (builder_idle),
@@ -629,6 +631,7 @@ module fecamp_hle #(
     .fmt_bist_status   (fmt_bist_status),
     .fmt_done          (fmt_done),
     .idle              (fmt_idle),
+    .desc_read_valid   (desc_read_valid),
     .desc_read_address (desc_read_address),
     .desc_read_data    (desc_read_data),
     .str_read_valid    (fmt_read_valid),

@@ -15,6 +15,7 @@ module hle_builder_describe (
   output logic        done,
   output logic        description_ok,
   output logic [7:0]  description_length,
+  input  logic        read_valid,
   input  logic [3:0]  read_address,
   output logic [63:0] read_data,
   output logic        fse_read,
@@ -384,8 +385,10 @@ module hle_builder_describe (
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      read_data[8 * b +: 8] <= description[{read_address, 3'(b)}];
+    if (read_valid) begin
+      for (int b = 0; b < 8; b++) begin
+        read_data[8 * b +: 8] <= description[{read_address, 3'(b)}];
+      end
     end
   end
 

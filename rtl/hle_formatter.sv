@@ -23,6 +23,7 @@ module hle_formatter (
   output logic               fmt_done,
   output logic               idle,
 
+  output logic               desc_read_valid,
   output logic [3:0]         desc_read_address,
   input  logic [63:0]        desc_read_data,
 
@@ -245,6 +246,7 @@ module hle_formatter (
   assign buffer_after = buffer_count + {1'b0, buffer_arrive} - {1'b0, buffer_pop};
   assign fetch_issue = (phase == PhaseRun) & (fetch_segment != SegmentEnd) & ~request_valid & (~waiting | buffer_arrive) & (buffer_after != 2'd2);
 
+  assign desc_read_valid = request_valid & (request_target == TargetDesc);
   assign desc_read_address = request_address[3:0];
   assign str_read_valid[0] = request_valid & (request_target == TargetStream0);
   assign str_read_valid[1] = request_valid & (request_target == TargetStream1);
