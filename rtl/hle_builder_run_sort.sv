@@ -58,7 +58,9 @@ module hle_builder_run_sort #(
   end
 
   always_ff @(posedge clk) begin
-    stage_keys <= layer2;
+    if (in_valid) begin
+      stage_keys <= layer2;
+    end
   end
 
   if (RUN_LENGTH == 8) begin : g_pairs
