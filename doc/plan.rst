@@ -623,12 +623,15 @@ enables. Three kinds of gate are used.
 The synthesis gates cover the register banks that the RTL leaves on the free clock. A flop
 behind a gate of the RTL keeps its own enable as a multiplexer, so that gates never stack. A
 synchronous reset that overrides an enable is folded into the gate's enable (enable or reset),
-since a gated flop sees no edge while its gate is closed. The registers left ungated are those
-with no enable to gate: pipeline stages that load on every cycle (the merge and encode
-pipelines, ``out_words``, the collars' request and check registers) and enable groups of one
-or two flops.
+since a gated flop sees no edge while its gate is closed. Pipeline registers load only in the
+cycle that brings them a value that is read later (a histogram lane stage on its valid bit, a
+history word only when a later symbol forwards from it, the merge halves after
+``finish_next``), so that their gates stay closed while work waits. The registers left ungated
+are those with no enable to gate: stages that load on every cycle (the encode lanes'
+accumulators, the merge's copies of the finish flag, the collars' request registers) and
+enable groups of one or two flops.
 
-The synthesis of ``c1f9a38`` (``make synth``, counted in ``1_2_yosys.v``) gives the figures
+The synthesis of ``de5b451`` (``make synth``, counted in ``1_2_yosys.v``) gives the figures
 below. Every gate takes ``core_clk`` at CLK and ``scan_en`` at SE.
 
 .. list-table::
@@ -637,9 +640,9 @@ below. Every gate takes ``core_clk`` at CLK and ``scan_en`` at SE.
    * - Figure
      - Count
    * - ICGs: bank gates of the RTL, SRAM gates, register gates
-     - 309: 59, 17, 233
+     - 354: 55, 17, 282
    * - flops behind an ICG
-     - 11,489 of 13,091 (87.8%)
+     - 12,379 of 13,126 (94.3%)
    * - SRAM clock pins behind an ICG
      - 17 of 17
    * - sinks behind two ICGs
