@@ -89,9 +89,10 @@ eco: route
 # eco_clock_slew.tcl lists, in a session with the typical Liberty and the
 # timer views of checks/timing_session.tcl) and the routing. Round 2 repairs
 # what round 1's extracted wires show. A last session swaps thresholds on the
-# extracted wires of round 2. Routing runs in a new session for each attempt:
-# an attempt that the router stops with DRT-1231 leaves a retry marker and the
-# database with those nets unrouted.
+# extracted wires of round 2, and one more raises the thresholds of cells off
+# the critical paths on the same wires to recover leakage. Routing runs in a
+# new session for each attempt: an attempt that the router stops with DRT-1231
+# leaves a retry marker and the database with those nets unrouted.
 ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	for attempt in 1 2 3; do \
@@ -102,7 +103,8 @@ ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	done
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_common.tcl flow/eco_spef_filter.py checks/timing_session.tcl
+		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/eco_common.tcl flow/eco_spef_filter.py \
+		checks/timing_session.tcl
 	ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco_extract,5_4_eco_extract)
 	ECO_SOURCE=$(CURDIR)/$< $(call ECO_RUN,eco_clock_slew,5_4_eco_clock_slew)
 	ECO_ROUND=1 ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco,5_4_eco1)
@@ -112,6 +114,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl fl
 	@$(call ECO_ROUTE,2)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_extract,5_4_eco2_extract)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_vt,5_4_eco_vt)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_power,5_4_eco_power)
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name

@@ -38,3 +38,21 @@ proc read_extracted {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Outline and pin shapes of a master, which a swap must keep so that the
+# routed wires stay valid
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {a b} {
+  return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
+    && [pin_shapes $a] eq [pin_shapes $b]}]
+}

@@ -24,21 +24,6 @@ step_done final_timing
 # drive strength: a swap whose pins differ is taken back. The wires are
 # detached around the repair, since a cell swap on a net with wires stops
 # the session in the global router (as in eco.tcl).
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-proc same_footprint {a b} {
-  return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
-    && [pin_shapes $a] eq [pin_shapes $b]}]
-}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
