@@ -26,7 +26,8 @@ set_propagated_clock [all_clocks]
 step_done timing
 
 # Threshold steps, slowest last
-# A step is taken only if both corners have the slower twin's Liberty.
+# A step is taken only if the session has the slower threshold's Liberty and
+# masters: with the flow's LVT and SLVT, SLVT cells go to LVT and no further.
 set steps {}
 foreach {from to} {SL L L R} {
   set twins [get_lib_cells -quiet */INVx1_ASAP7_75t_$to]
@@ -36,10 +37,6 @@ foreach {from to} {SL L L R} {
     utl::report "ECO: no $to cells in this session, $from cells stay"
   }
 }
-
-# Margins in ps
-set setup_margin [expr {[env_var_exists_and_non_empty ECO_POWER_SETUP_MARGIN] ? $::env(ECO_POWER_SETUP_MARGIN) : 10}]
-set hold_margin [expr {[env_var_exists_and_non_empty ECO_POWER_HOLD_MARGIN] ? $::env(ECO_POWER_HOLD_MARGIN) : 3}]
 
 # Standard-cell leakage, macros left out
 proc leakage_mw {scene} {
@@ -145,6 +142,7 @@ foreach inst [$block getInsts] {
 }
 utl::report "ECO: [llength $movable] cells may change threshold, $fixed clock network cells stay"
 
+# Wires stay detached while masters change, as in eco_vt.tcl
 set wires {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -154,6 +152,10 @@ foreach net [$block getNets] {
     dict set wires [$net getName] $wire
   }
 }
+
+# Margins in ps
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_POWER_SETUP_MARGIN] ? $::env(ECO_POWER_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_POWER_HOLD_MARGIN] ? $::env(ECO_POWER_HOLD_MARGIN) : 3}]
 
 # Swap by slack, then take back what breaks a margin
 # Each step swaps every cell of its threshold whose worst setup slack clears
