@@ -109,14 +109,15 @@ are in ps as setup / hold.
    * - ``shift`` SS
      - 4,778.9 / -0.6
      - 4,778.9 / -0.6
-     - see below
+     - 4,409.0 / 10.9
    * - ``shift`` FF
      - 5,219.5 / -7.2
      - 5,219.5 / -7.2
-     - see below
+     - 5,117.8 / -7.2
 
-The worst setup path stays the workspace write data (``u_workspace.u_macro/wd_in[130]``) in
-every column. Setup improves in the RVT column because slower cells off the path present less
+The worst setup path in ``func`` and ``bist`` stays the workspace write data
+(``u_workspace.u_macro/wd_in[130]``) in every column. In ``shift`` the RVT cells cost up to
+370 ps of a 10 ns period. Setup improves in the RVT column because slower cells off the path present less
 input capacitance to its drivers.
 
 These sessions disagree with sign-off on hold: on run 17 itself they give -1.3 ps at SS and
@@ -158,7 +159,6 @@ Not checked
 
 - Sign-off did not run on either database, so DRC, LVS, power on the workload, IR drop, clock
   and port checks and sign-off's own slacks after the swaps are not measured.
-- ``shift`` in the RVT column was not timed before this record was written.
 - TT was not timed in any column.
 - Dynamic power after the swaps was not measured. The swapped cells' internal power and
   input capacitance change a little.
