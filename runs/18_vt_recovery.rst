@@ -1,12 +1,12 @@
 Run 18: leakage recovery by threshold on run 17's routed database
 ===================================================================
 
-Release 1.0 (run 17) closes setup at +3.1 ps and hold at +3.9 ps, but most of its logic
-has far more slack than that and still sits on the fastest thresholds it was given. Sign-off's
-power run on run 17 puts standard-cell power at 13.3 mW at SS, of which 1.37 mW is leakage.
-The 5,181 SLVT cells (6.3% of cells) leak 0.48 mW of it, and the LVT cells the rest. About
-0.54 mW of that leakage is in cells that we keep as built: the clock tree and its gates, which
-are SLVT on purpose (0.20 mW), and the flops (0.34 mW).
+Release 1.0 (run 17) closes setup at +3.1 ps and hold at +3.9 ps, but most of its logic has
+far more slack than that and still sits on the thresholds that synthesis and repair gave it.
+Sign-off's power run on run 17 puts standard-cell power at 13.3 mW at SS, of which 1.37 mW is
+leakage. The 5,181 SLVT cells (6.3% of cells) leak 0.48 mW of it, and the LVT cells the rest.
+About 0.54 mW of that leakage is in cells that we keep as built: the clock tree and its gates,
+which are SLVT on purpose (0.20 mW), and the flops (0.34 mW).
 
 This run measures a new last session of the engineering change, ``flow/eco_power.tcl``, on a
 copy of run 17's ``eco/6_final.odb``. No flow stage ran again. Sign-off did not run, and no GDS
@@ -22,8 +22,8 @@ cells and cells marked don't touch are left alone. Every other cell of the faste
 whose worst setup slack is at least 10 ps takes the twin of the next slower threshold (SLVT to
 LVT, then LVT to RVT when the session has RVT Liberty). The session then takes back, round by
 round, each swap that lies on a path that ends below 10 ps of setup or 3 ps of hold, or that
-drives or loads a slew or capacitance violation. A path that was already below the margin
-keeps its cells, so the worst path of run 17 is never made worse. The wires are detached while
+drives or loads a slew or capacitance violation. Cells on a path that was already below the
+margin are never candidates, since their own slack is below it too. The wires are detached while
 masters change and put back afterwards, as in ``flow/eco_vt.tcl``.
 
 The kit's SLVT, LVT and RVT LEFs differ only in the implant layer of each cell's obstruction,
