@@ -28,7 +28,8 @@ masters change and put back afterwards, as in ``flow/eco_vt.tcl``.
 
 The kit's SLVT, LVT and RVT LEFs differ only in the implant layer of each cell's obstruction,
 with the same size and pin shapes for all 212 cells. The session still compares outline and pin
-shapes of every kept swap and stops on a mismatch. A comparison of the input and output
+shapes of every kept swap and stops on a mismatch. The same comparison, run alone, rejects
+INVx1 against INVx2 and NAND2xp5 against NOR2xp33. A comparison of the input and output
 databases found no moved cell, no master change other than the threshold, and the same wire
 length and shape count on all 83,404 nets. The Makefile's ``finish`` rule remakes the final
 report and GDS whenever ``6_1_fill.odb`` is newer than the GDS, so a new GDS is made from the
@@ -163,5 +164,6 @@ Not checked
 - Dynamic power after the swaps was not measured. The swapped cells' internal power and
   input capacitance change a little.
 - The GDS was not made. The ``finish`` rule was read, not run.
-- A full ``make eco`` with the new session was not run. The session ran alone, at 1 and
+- A full ``make eco`` with the new session was not run, but the committed session, run again
+  on the copy, gave the same 3,264 swaps and figures. The session ran alone, at 1 and
   2 threads (SLVT to LVT about 7 minutes and 3.3 GB, with RVT about 13 minutes and 3.6 GB).
