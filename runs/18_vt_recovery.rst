@@ -9,8 +9,8 @@ About 0.54 mW of that leakage is in cells that we keep as built: the clock tree 
 which are SLVT on purpose (0.20 mW), and the flops (0.34 mW).
 
 This run measures a new last session of the engineering change, ``flow/eco_power.tcl``, on a
-copy of run 17's ``eco/6_final.odb``. No flow stage ran again. Sign-off did not run, and no GDS
-was made.
+copy of run 17's ``eco/6_final.odb``. No flow stage ran again, and no GDS was made. Of
+sign-off, only its power check ran on the changed databases.
 
 Method
 ------
@@ -130,14 +130,48 @@ measurement added gives the same -7.8 ps (``func`` at FF), so the gap lies in th
 not in the swaps; the swaps leave every hold
 figure the same or better. The cause has not been found.
 
+Sign-off's power check (``signoff run signoff/fecamp_hle.toml --only power``, with the
+changed database in place of ``eco/6_final.odb``) simulates the power-virus workload again and
+extracts afresh:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sign-off power at SS (mW)
+     - Run 17
+     - SLVT to LVT
+     - with LVT to RVT
+   * - clock network
+     - 4.576
+     - 4.576
+     - 4.577
+   * - flops
+     - 4.464
+     - 4.465
+     - 4.469
+   * - logic
+     - 4.193
+     - 3.982
+     - 3.283
+   * - standard cells
+     - 13.233
+     - 13.022 (-1.6%)
+     - 12.328 (-6.8%)
+   * - of which leakage
+     - 1.369
+     - 1.203
+     - 0.842
+
 Against the target
 ------------------
 
-Standard-cell power must fall by 15%, which is 2.0 mW of 13.3 mW. Thresholds act on leakage
-only, and all of it is 1.37 mW (10.3%). The swaps measured here remove about 0.15 mW (1.1%)
-with SLVT to LVT and about 0.47 mW (3.5%) with RVT as well, when the timer's savings are scaled
-to sign-off's leakage. The rest of the 15% has to come from dynamic power, which this change does not touch. At
-sign-off the clock network draws 4.6 mW, the flops 4.5 mW and the logic 4.2 mW.
+Standard-cell power must fall by 15%, which is 2.0 mW of 13.3 mW. Thresholds act mainly on
+leakage, and all of it is 1.37 mW (10.3%). Sign-off's power check puts the saving at 0.21 mW
+(1.6%) with SLVT to LVT and 0.90 mW (6.8%) with RVT as well, where the RVT cells also draw
+0.35 mW less internal power. The rest of the 15% has to come from dynamic power, which this
+change does not touch. At sign-off the clock network draws 4.6 mW, the flops 4.5 mW and the
+logic 4.2 mW.
 
 RVT in the flow
 ---------------
@@ -158,11 +192,9 @@ RVT, and sign-off's power run reads the RVT SS Liberty.
 Not checked
 -----------
 
-- Sign-off did not run on either database, so DRC, LVS, power on the workload, IR drop, clock
-  and port checks and sign-off's own slacks after the swaps are not measured.
+- Of sign-off, only the power check ran, so DRC, LVS, IR drop, clock and port checks and
+  sign-off's own slacks after the swaps are not measured.
 - TT was not timed in any column.
-- Dynamic power after the swaps was not measured. The swapped cells' internal power and
-  input capacitance change a little.
 - The GDS was not made. The ``finish`` rule was read, not run.
 - A full ``make eco`` with the new session was not run, but the committed session, run again
   on the copy, gave the same 3,264 swaps and figures. The session ran alone, at 1 and
