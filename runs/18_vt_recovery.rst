@@ -95,6 +95,10 @@ are in ps as setup / hold.
      - 3.1 / -1.3
      - 3.2 / -1.3
      - 5.7 / 10.3
+   * - ``func`` TT
+     - 218.2 / 0.5
+     - 218.2 / 0.5
+     - 174.5 / 0.5
    * - ``func`` FF
      - 260.2 / -7.8
      - 260.2 / -7.8
@@ -121,14 +125,14 @@ The worst setup path in ``func`` and ``bist`` stays the workspace write data
 370 ps of a 10 ns period. Setup improves in the RVT column because slower cells off the path present less
 input capacitance to its drivers.
 
-These sessions disagree with sign-off on hold: on run 17 itself they give -1.3 ps at SS and
--7.8 ps at FF in ``func`` (``u_builder.ring[6]`` and ``u_lit_buf1.u_collar.group_mismatch[14]``,
-both scan inputs), where sign-off gives +11.4 and +3.9 ps and the change's own session +12.3
-and +4.0 ps on the same endpoints. The required times agree, and the data arrives 11.8 to 13.7 ps
-earlier in the check session. ``checks/timing_session.tcl`` without the RVT Liberty that our
-measurement added gives the same -7.8 ps (``func`` at FF), so the gap lies in that session and
-not in the swaps; the swaps leave every hold
-figure the same or better. The cause has not been found.
+These sessions disagree with sign-off on hold. On run 17 itself they give -1.3 ps at SS,
++0.5 ps at TT and -7.8 ps at FF in ``func``, where sign-off gives +11.4, +12.9 and +3.9 ps.
+The worst endpoints are the scan inputs of ``u_builder.ring[6]`` (SS) and
+``u_lit_buf1.u_collar.group_mismatch[14]`` (FF), on which the change's own session gives
++12.3 and +4.0 ps. The required times agree, and the data arrives 11.8 to 13.7 ps earlier in
+the check session. ``checks/timing_session.tcl`` without the RVT Liberty that our measurement
+added gives the same -7.8 ps (``func`` at FF), so the gap lies in that session and not in the
+swaps. The swaps leave every hold figure the same or better. The cause has not been found.
 
 Sign-off's power check (``signoff run signoff/fecamp_hle.toml --only power``, with the
 changed database in place of ``eco/6_final.odb``) simulates the power-virus workload again and
@@ -194,7 +198,8 @@ Not checked
 
 - Of sign-off, only the power check ran, so DRC, LVS, IR drop, clock and port checks and
   sign-off's own slacks after the swaps are not measured.
-- TT was not timed in any column.
+- TT was timed in ``func`` only, with the kit's typical Liberty in place of the SS or FF
+  list of ``checks/timing_session.tcl``.
 - The GDS was not made. The ``finish`` rule was read, not run.
 - A full ``make eco`` with the new session was not run, but the committed session, run again
   on the copy, gave the same 3,264 swaps and figures. The session ran alone, at 1 and
