@@ -93,6 +93,9 @@ eco: route
 # the critical paths on the same wires to recover leakage. Routing runs in a
 # new session for each attempt: an attempt that the router stops with DRT-1231
 # leaves a retry marker and the database with those nets unrouted.
+# The leakage recovery and the final files read RVT as well, which only the
+# recovery places: the stages before it keep the flow's LVT and SLVT.
+ECO_VT = ASAP7_USE_VT="LVT SLVT RVT"
 ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	for attempt in 1 2 3; do \
@@ -114,7 +117,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl fl
 	@$(call ECO_ROUTE,2)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_extract,5_4_eco2_extract)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_vt,5_4_eco_vt)
-	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_power,5_4_eco_power)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_power,5_4_eco_power) $(ECO_VT)
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name
@@ -125,7 +128,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl fl
 finish: eco
 	@if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(ECO_RESULTS)/6_1_fill.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(ECO_MAKE) SKIP_REPORT_METRICS=1 do-6_report do-gds; \
+	  $(ECO_MAKE) $(ECO_VT) SKIP_REPORT_METRICS=1 do-6_report do-gds; \
 	fi
 
 # Picture of the placed design for runs/

@@ -10,14 +10,14 @@ proc check_env {name {default ""}} {
 }
 
 # Liberty of a corner
-# LVT and SLVT cells and the four macros. The macros have a typical view only,
+# LVT, SLVT and RVT cells and the four macros. The macros have a typical view only,
 # which serves both corners (the SDC derates it).
 proc corner_libs {corner} {
   set flow_home [check_env FLOW_HOME /opt/orfs/flow]
   set dir [check_env LIB_DIR $flow_home/platforms/asap7/lib/NLDM]
   set stem [dict get {slow SS fast FF} $corner]
   set libs {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     lappend libs \
       $dir/asap7sc7p5t_AO_${vt}_${stem}_nldm_211120.lib.gz \
       $dir/asap7sc7p5t_INVBUF_${vt}_${stem}_nldm_220122.lib.gz \

@@ -457,7 +457,16 @@ foreach mode $modes {
       miss "view $name run" missing "the run that wrote it"
     }
     set process [dict get {slow SS fast FF} $corner]
-    set libraries [lsort [glob $lib_dir/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_*.lib*]]
+    set libraries {}
+    foreach vt {LVT SLVT RVT} {
+      foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}.lib*]
+        if {[llength $found] != 1} {
+          miss "view $name libraries" "[llength $found] $family $vt $process files" "one"
+        }
+        lappend libraries {*}$found
+      }
+    }
     foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64} {
       lappend libraries $lib_dir/$macro.lib
     }

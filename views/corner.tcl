@@ -4,9 +4,12 @@ set corner $::env(CORNER)
 set process [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    set files [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_*.lib*]
+# The engineering change raises cells off the critical paths to RVT, so every
+# threshold is read. The dates are the platform's: the kit holds two RVT
+# SIMPLE libraries at FF.
+foreach vt {LVT SLVT RVT} {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}.lib*]
     if {[llength $files] != 1} {
       error "expected one $family $vt $process library, found: $files"
     }
