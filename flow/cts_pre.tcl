@@ -104,7 +104,7 @@ utl::report "Clock: [llength $::sram_clock_pins] macro clock pins taken off the 
 # about 15% off the insertion delay for a few hundred cells.
 # One BUFx24 beside the multiplexer, one halfway and one at the core centre,
 # which drives the root net of the balanced tree. The two long trunk wires
-# have double width and spacing on M6 and M7. The clock pins enter 193 um from
+# have double spacing on M6 and M7. The clock pins enter 193 um from
 # the core centre, and one wire of that length took 30 ps more than two halves
 # under the platform's clock wire estimate. The tree builder skips a net driven by a
 # cell of its own buffer list, so the trunk uses a size that the list leaves
@@ -143,7 +143,10 @@ foreach fraction {0.02 0.5 1.0} {
 }
 set ::clock_tap [[$driver getNet] getName]
 
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# The rule keeps the minimum width and doubles the spacing. Double width
+# (64 nm) is an even multiple of the minimum, which the kit's width table
+# (32, 160, 288 nm and on) leaves out and M6.W.3 and M7.W.3 reject.
+create_ndr -name clock_trunk -width {M6:M7 0.032} -spacing {M6:M7 0.064}
 foreach name {clock_trunk_1 clock_trunk_2} {
   assign_ndr -ndr clock_trunk -net [[[[$block findInst $name] findITerm A] getNet] getName]
 }
