@@ -31,12 +31,14 @@ utl::report "Clock: $spliced root buffers taken out, [expr {[llength [$tap getIT
 # through buffers qualify, since a macro must never sit behind a register-bank
 # gate. The net above each leaf is kept for the macro gates.
 set leaves {}
+set strays {}
 set ::leaf_parent [dict create]
 set pending [list [$block findNet $::clock_tap]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set registers 0
+  set registers {}
+  set branch 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -46,12 +48,15 @@ while {[llength $pending]} {
       if {$output ne "NULL"} {
         lappend pending $output
         dict set ::leaf_parent [$output getName] $net
+        set branch 1
       }
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr registers
+      lappend registers $iterm
     }
   }
-  if {$registers > 0} {
+  if {$branch} {
+    lappend strays {*}$registers
+  } elseif {[llength $registers]} {
     lappend leaves $net
   }
 }
@@ -72,6 +77,18 @@ proc nearest_leaf {leaves x y} {
   }
   return [list $best $best_distance]
 }
+
+# Registers on branch nets
+# With leaf clusters of 30 within 30 um the builder left single registers on
+# a branch net, whose long wire and ten leaf buffers gave 70.6 ps of clock
+# slew at TT on placement parasitics. Each moves to its nearest leaf.
+foreach iterm $strays {
+  lassign [center [$iterm getInst]] x y
+  set leaf [lindex [nearest_leaf $leaves $x $y] 0]
+  $iterm disconnect
+  $iterm connect $leaf
+}
+utl::report "Clock: [llength $strays] registers moved from branch nets to their nearest leaf"
 
 # Macro clock pins
 # A macro clock pin loads its net as much as 50 registers. Each macro gets a

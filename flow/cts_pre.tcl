@@ -154,7 +154,9 @@ foreach name {clock_trunk_1 clock_trunk_2} {
 # Register-bank gates, one for each cluster
 # Each gate is copied so that every copy drives one cluster of at most
 # gate_cluster registers within gate_span from its centre, sized by its load,
-# so that a gated register sits as deep in the tree as an ungated one.
+# so that a gated register sits as deep in the tree as an ungated one. An
+# ICGx4 on 28 to 32 registers gave up to 60 ps of clock slew at TT (run 13,
+# extracted), so those clusters get an ICGx5.
 set gate_cluster 32
 set gate_span [ord::microns_to_dbu 24]
 proc split_cluster {members limit span} {
@@ -208,7 +210,8 @@ foreach gate $bank_gates {
       incr sum_x $x
       incr sum_y $y
     }
-    set size [expr {[llength $cluster] <= 12 ? "ICGx2" : "ICGx4"}]
+    set count [llength $cluster]
+    set size [expr {$count <= 12 ? "ICGx2" : $count <= 24 ? "ICGx4" : "ICGx5"}]
     $copy swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
     $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
     $copy setPlacementStatus PLACED
@@ -224,8 +227,10 @@ utl::report "Clock: [llength $bank_gates] register-bank gates, [expr {[llength $
 # a tree of its own and clusters them as macros. In clusters of 8, the 600
 # gates of the gated netlist took three branching levels, one more than the
 # registers, so they are clustered by 14. Its repair of long clock nets is
-# left out: it would put a weaker buffer into the trunk wire.
+# left out: it would put a weaker buffer into the trunk wire. Leaf clusters of
+# 60 registers within 50 um gave 14 leaf nets over 52 ps of clock slew at TT
+# (run 13, extracted), so they hold 30 within 30 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
-  -sink_clustering_size 60 -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 14 -macro_clustering_max_diameter 50 \
   -buf_list BUFx16f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL -clk_nets $::clock_tap]
