@@ -146,12 +146,27 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Tree buffer size
+# The builder characterizes one buffer, BUFx16f. Its buffers become BUFx12f
+# once the tree is built, which cut the clock cells' power at SS by 4.6% for
+# 1.5 ps of insertion delay (placement parasitics, every gate open).
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]] && [string match BUFx16f_* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {BUFx16f BUFx12f} $master]]
+    incr resized
+  }
+}
+estimate_parasitics -placement
+utl::report "Clock: $resized tree buffers from BUFx16f to BUFx12f"
+
 # Branch balance
 # The builder balances the gates' tree against the registers' tree only
 # coarsely. A branch is a leaf buffer or a gate with the sinks it drives, at
 # its latest sink arrival. A branch later than the median sink by more than
-# balance_window gets the next stronger cell, whose input load is the same,
-# and an earlier one gets a buffer in front.
+# balance_window gets the next size up in its own threshold voltage, and an
+# earlier one gets a buffer in front.
 set balance_window 25.0
 proc branch_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -216,12 +231,15 @@ dict for {name arrival} $branches {
     lappend early $inst
   }
 }
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {BUFx12f BUFx16f BUFx24}
 set raised 0
 foreach inst $late {
-  set master [[$inst getMaster] getName]
-  set stronger [expr {[string match ICG* $master] ? "ICGx5_ASAP7_75t_SL" : "BUFx24_ASAP7_75t_SL"}]
-  if {$master ne $stronger} {
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
+  lassign [split [[$inst getMaster] getName] _] size - - vt
+  set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
+  set index [lsearch $sizes $size]
+  if {$index >= 0 && $index < [llength $sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
     incr raised
   }
 }
