@@ -149,3 +149,11 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - +3.9
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,695 (cells 11,626)
+   * - `18 <18_tree_stage.rst>`_
+     - run 17's placed database, tree stage of this run
+     - clock tree stage and its repair, placement parasitics
+     - -0.7 (``func``, SS)
+     - not recorded
+     - +11.1 (``func``, FF)
+     - not routed
+     - 11,758 cells only (run 17's tree: 11,715)
