@@ -80,7 +80,7 @@ proc nearest_leaf {leaves x y} {
 
 # Registers on branch nets
 # With leaf clusters of 30 within 30 um the builder left single registers on
-# a branch net, whose long wire and ten leaf buffers gave 70.6 ps of clock
+# a branch net, whose long wire and nine leaf buffers gave 70.6 ps of clock
 # slew at TT on placement parasitics. Each moves to its nearest leaf.
 foreach iterm $strays {
   lassign [center [$iterm getInst]] x y
