@@ -31,12 +31,14 @@ utl::report "Clock: $spliced root buffers taken out, [expr {[llength [$tap getIT
 # through buffers qualify, since a macro must never sit behind a register-bank
 # gate. The net above each leaf is kept for the macro gates.
 set leaves {}
+set strays {}
 set ::leaf_parent [dict create]
 set pending [list [$block findNet $::clock_tap]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set registers 0
+  set registers {}
+  set branch 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -46,12 +48,15 @@ while {[llength $pending]} {
       if {$output ne "NULL"} {
         lappend pending $output
         dict set ::leaf_parent [$output getName] $net
+        set branch 1
       }
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr registers
+      lappend registers $iterm
     }
   }
-  if {$registers > 0} {
+  if {$branch} {
+    lappend strays {*}$registers
+  } elseif {[llength $registers]} {
     lappend leaves $net
   }
 }
@@ -72,6 +77,18 @@ proc nearest_leaf {leaves x y} {
   }
   return [list $best $best_distance]
 }
+
+# Registers on branch nets
+# With leaf clusters of 30 within 30 um the builder left single registers on
+# a branch net, whose long wire and nine leaf buffers gave 70.6 ps of clock
+# slew at TT on placement parasitics. Each moves to its nearest leaf.
+foreach iterm $strays {
+  lassign [center [$iterm getInst]] x y
+  set leaf [lindex [nearest_leaf $leaves $x $y] 0]
+  $iterm disconnect
+  $iterm connect $leaf
+}
+utl::report "Clock: [llength $strays] registers moved from branch nets to their nearest leaf"
 
 # Macro clock pins
 # A macro clock pin loads its net as much as 50 registers. Each macro gets a
@@ -129,12 +146,27 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Tree buffer size
+# The builder characterizes one buffer, BUFx16f. Its buffers become BUFx12f
+# once the tree is built, which cut the clock cells' power at SS by 4.6% for
+# 1.5 ps of insertion delay (placement parasitics, every gate open).
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]] && [string match BUFx16f_* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {BUFx16f BUFx12f} $master]]
+    incr resized
+  }
+}
+estimate_parasitics -placement
+utl::report "Clock: $resized tree buffers from BUFx16f to BUFx12f"
+
 # Branch balance
 # The builder balances the gates' tree against the registers' tree only
 # coarsely. A branch is a leaf buffer or a gate with the sinks it drives, at
 # its latest sink arrival. A branch later than the median sink by more than
-# balance_window gets the next stronger cell, whose input load is the same,
-# and an earlier one gets a buffer in front.
+# balance_window gets the next size up in its own threshold voltage, and an
+# earlier one gets a buffer in front.
 set balance_window 25.0
 proc branch_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -199,12 +231,15 @@ dict for {name arrival} $branches {
     lappend early $inst
   }
 }
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {BUFx12f BUFx16f BUFx24}
 set raised 0
 foreach inst $late {
-  set master [[$inst getMaster] getName]
-  set stronger [expr {[string match ICG* $master] ? "ICGx5_ASAP7_75t_SL" : "BUFx24_ASAP7_75t_SL"}]
-  if {$master ne $stronger} {
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
+  lassign [split [[$inst getMaster] getName] _] size - - vt
+  set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
+  set index [lsearch $sizes $size]
+  if {$index >= 0 && $index < [llength $sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
     incr raised
   }
 }
