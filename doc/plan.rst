@@ -671,7 +671,7 @@ The 350 ps limit is split along the path from the pin to a register:
      - mux (AO22x2), three BUFx24
      - 100
    * - tree, centre to register
-     - four or five BUFx16f (leaf included), or three and a clock gate
+     - four or five BUFx12f (leaf included), or three and a clock gate
      - 200
    * - margin
      -
@@ -688,8 +688,13 @@ Trunk
 
 The mux sits beside the clock pins. A BUFx24 right after it, a second one halfway and a third
 at the core centre carry the clock there, and the third drives the first branching level of
-the tree itself. The two long trunk wires have a rule of their own (``clock_trunk``: double width and double
-spacing on M6 and M7), which halves its resistance against a plain wire. The tree builder's
+the tree itself. The two long trunk wires have a rule of their own (``clock_trunk``), which
+keeps the minimum width of 32 nm on M6 and M7 and doubles the spacing to 64 nm. Double width
+would halve the resistance, but the kit's width table for these layers allows only 32, 160,
+288 nm and on, and M6.W.3 and M7.W.3 reject 64 nm as an even multiple of the minimum (run 13,
+design review T-3). Each trunk wire of about 96 um then has about 1.1 kohm. Run 17's trunk
+already had this width, since its engineering change narrowed the rule and routed the trunk
+again, and took 134.4 ps at SS extracted. The tree builder's
 repair of long clock nets is turned off, since it would put a weaker buffer into it. In run 07
 it did, about every 60 um, and the trunk took 125 ps extracted. A third BUFx24 halfway (run
 09) cost about 7 ps more than the wire it split, since each stage takes about 30 ps at SS. On
@@ -699,27 +704,37 @@ M5 and 27 ps under the platform's clock wire estimate (run 09, attempt 3), so it
 Tree
 ----
 
-The tree builder (``clock_tree_synthesis``, BUFx16f only) builds an H-tree from the root. It
-puts the ungated registers on one tree, in leaf clusters of at most 60 flops within 50 um,
-and the clock gates on a second tree, clustered as macros in groups of at most 14. With
-eight, the 600 gates of the gated netlist took three branching levels against the registers'
-two. It starts each tree with
-a root buffer of its own on the root net, right beside the trunk's last BUFx24, so
-``flow/cts_post.tcl`` takes those root buffers out again. The trunk buffer then drives the
+The tree builder (``clock_tree_synthesis``) builds an H-tree from the root with BUFx16f, the
+one buffer it is given. It puts the ungated registers on one tree, in leaf clusters of at
+most 30 flops within 30 um, and the clock gates on a second tree, clustered as macros in
+groups of at most 14. With eight, the 600 gates of the gated netlist took three branching
+levels against the registers' two. Leaf clusters of 60 flops within 50 um gave 14 leaf nets
+over 52 ps of clock slew at TT once routed and extracted (run 13, worst 112.0 ps), which the
+engineering change then had to split. The builder starts each tree with a root buffer of its
+own on the root net, right beside the trunk's last BUFx24, so ``flow/cts_post.tcl`` takes
+those root buffers out again. The trunk buffer then drives the
 first branching level of both trees, and every sink has one stage fewer.
+
+The same script then turns every builder buffer into a BUFx12f, which cut the clock cells'
+power at SS by 4.6% for 1.5 ps of insertion delay (run 18, placement parasitics, every gate
+open). It also moves each register that the builder left on a branch net (a net that drives
+buffers) to its nearest leaf. With the smaller clusters one register sat on a branch buffer's
+long wire, at 70.6 ps of clock slew at TT (run 18, placement parasitics).
 
 Each register-bank gate is copied once the registers behind it are split into clusters of
 at most 32 flops within 24 um. Every copy keeps the gate's enable and test enable, sits at
-the centre of its cluster and drives it directly (ICGx2 up to 12 flops, ICGx4 above), so a
-gated register has a clock gate where an ungated one has its leaf buffer. A gate's output is
-therefore not handed to the tree builder (``-clk_nets`` names only the root net), and a copy
-is itself the last level of the tree. The 292 register-bank gates of the gated netlist become
+the centre of its cluster and drives it directly (ICGx2 up to 12 flops, ICGx4 up to 24 and
+ICGx5 above), so a gated register has a clock gate where an ungated one has its leaf buffer.
+An ICGx4 on 28 to 32 flops was too weak, and 21 such copies were over 52 ps at TT once routed
+(run 13, extracted). A gate's output is therefore not handed to the tree builder
+(``-clk_nets`` names only the root net), and a copy is itself the last level of the tree. The 292 register-bank gates of the gated netlist become
 583.
 
 After the tree is built, ``flow/cts_post.tcl`` evens out the branches. A branch is a leaf
 buffer or a gate with the flops it drives. A branch whose latest flop is more than 25 ps
-after the median of all clock pins gets the next stronger cell of the same input load
-(BUFx24 or ICGx5), and one that is more than 25 ps early gets a BUFx2 in front of it.
+after the median of all clock pins gets the next size up in its own threshold voltage
+(BUFx12f, BUFx16f and BUFx24, or ICGx2 to ICGx5), and one that is more than 25 ps early gets
+a BUFx2 in front of it.
 
 Every clock gate is treated alike, whatever it gates. A gate whose output reaches a macro
 clock pin through buffers is a macro gate: it is not copied, it is sized to ICGx4 and it
@@ -798,6 +813,38 @@ the flops' centre. Setup after the stage's repair is +2.7 ps in the flow's sessi
 repair added 7,058 hold buffers. With the halfway trunk buffer back (before repair), insertion
 delay is 349.9 ps in ``func`` and ``bist`` and 348.2 ps in ``shift`` at SS, and the trunk
 takes 154.8 ps.
+
+The present tree stage (smaller leaves, ICGx5 copies, no register on a branch net, BUFx12f)
+was run alone on run 17's placed database in run 18 and compared with run 17's own tree on
+the same placement. Both are read with placement parasitics after the stage's repair, so
+the table is an estimate. On run 17's tree this estimate read at most 53.9 ps of clock slew
+at TT, where the change of run 17 found 35 nets over 52 ps on the routed wires, so it reads
+routed slew low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (placement parasitics)
+     - Run 17's tree
+     - Run 18, present stage
+   * - insertion delay at SS, ``func`` / ``shift`` (ps)
+     - 353.0 / 351.3
+     - 352.9 / 351.1
+   * - skew at SS / FF (ps)
+     - 62.0 / 51.7
+     - 56.5 / 48.1
+   * - clock nets over 52 ps at TT (worst pin, ps)
+     - 3 (53.9)
+     - none (51.3)
+   * - hold delay cells
+     - 6,793
+     - 7,081
+   * - clock cells at SS, every gate open (mW)
+     - 3.32
+     - 3.45
+
+Run 17's insertion delay at sign-off was 332.4 ps, 20.6 ps under this estimate of its tree.
 
 Reset
 =====
@@ -1006,12 +1053,14 @@ placement while the others keep their extracted parasitics. New and resized cell
 legalised with every other cell held in place. Only the touched nets lose their wires and are
 routed again, globally and then in detail with the flow's settings. The detailed router keeps
 every other wire, but its passes still visit the whole die (about 35 minutes at 14 threads),
-so a round skips routing when its repair changed nothing. Round 1 also makes the clock split
-and the trunk rule below. Round 2 repairs what round 1's routed and extracted wires show, so
-that only the few cells that it adds itself are estimated. A last session swaps thresholds
-on round 2's extracted wires and writes the ``eco`` variant's database, from which the final
-report, the GDS and sign-off are taken. ``make eco ECO_REPAIR=0`` takes the routed database
-through the stage without repair, for figures before any change.
+so a round skips routing when its repair changed nothing. Round 1 also runs the clock split
+and the trunk rule below, which stay as guards. Round 2 repairs what round 1's routed and
+extracted wires show, so that only the few cells that it adds itself are estimated. Two last
+sessions work on round 2's extracted wires. The first swaps thresholds to mend setup, and
+the second raises thresholds off the critical paths to recover leakage and writes the
+``eco`` variant's database, from which the final report, the GDS and sign-off are taken.
+``make eco ECO_REPAIR=0`` takes the routed database through the stage without repair, for
+figures before any change.
 
 Extraction runs only in sessions that write a SPEF and no database (``flow/eco_extract.tcl``),
 because it reorders the wires of the database it works on and drops the detailed router's
@@ -1027,7 +1076,10 @@ once routed than estimated: hold at -12.6 ps at SS on ``scan_in[6]`` and 325.5 p
 six scan-enable pins. On run 14's result, a round 2 found one slew miss and 60 hold misses
 and mended them with 52 cells.
 
-Three steps of the change answer misses that only the routed database shows (run 13):
+Four steps of the change act on what only the routed database shows. The first two answered
+misses of run 13. The tree stage now carries both fixes itself (see Clocks), so these two
+steps remain as guards and are meant to find nothing to do. Run 19, the first full run with
+that tree stage, will show whether they still act.
 
 - Clock slew at TT. The flow's sessions load the slow and fast corners only, so a session of
   its own (``flow/eco_clock_slew.tcl``) reads the routed database at the typical corner with
@@ -1035,25 +1087,69 @@ Three steps of the change answer misses that only the routed database shows (run
   inside the specification's 60 ps. The change splits each listed net ahead of its repair: a
   copy of the driver (leaf buffer or register-bank gate, same cell, same inputs) takes the
   half of the sinks beyond the median of the longer side of their bounding box, and each
-  driver moves to the centre of its half. On run 13's routed database this lists 35 nets:
+  driver moves to the centre of its half. On run 13's routed database this listed 35 nets:
   14 BUFx16f leaf nets, most of 60 registers (the worst 112.0 ps over 20 x 28 um), and 21
-  ICGx4 nets of 28 to 32 registers.
+  ICGx4 nets of 28 to 32 registers. Run 17's change split 35 nets as well. The tree stage's
+  leaves of 30 registers and its ICGx5 copies read no clock net over 52 ps on run 17's
+  placement (run 18, placement parasitics, worst 51.3 ps), but that estimate reads routed
+  slew low.
 - Trunk rule. The kit's width table for M6 and M7 allows 32, 160, 288, 416 and 544 nm, and
-  the deck rejects a width that is an even multiple of 32 nm (M6.W.3, M7.W.3). The tree stage
-  gives the trunk 64 nm, which broke M6.W.3 at the halfway trunk buffer's output in run 13.
-  The change sets the rule's width on both layers to 32 nm, keeps its 64 nm spacing, and
-  routes the two trunk nets again. At 32 nm each of the two trunk wires (about 96 um) has
-  about 1.1 kohm, and the trunk is expected to gain some 10 ps; the tree stage is to carry
-  the same rule in the next full run.
-- Setup on extracted wires. The last session repairs setup on round 2's extracted wires by
-  threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps margin). A
-  swapped cell keeps its outline and every pin shape, so no wire changes and the extraction
-  stays valid; a swap to another drive strength, whose pins differ, is taken back (the
-  repair chose AO32x1 to AO32x2 once). The wires are detached around the swap, since a swap
+  the deck rejects a width that is an even multiple of 32 nm (M6.W.3, M7.W.3). Up to run 17
+  the tree stage gave the trunk 64 nm, which broke M6.W.3 at the halfway trunk buffer's
+  output in run 13. Where the rule is wider than a layer's minimum, the change sets it to
+  32 nm, keeps its 64 nm spacing, and routes the trunk nets again. The tree stage now builds
+  the rule at 32 nm, so the step is meant to find nothing to narrow.
+- Setup on extracted wires. The first of the two last sessions repairs setup on round 2's
+  extracted wires by threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps
+  margin). A swapped cell keeps its outline and every pin shape, so no wire changes and the
+  extraction stays valid; a swap to another drive strength, whose pins differ, is taken back
+  (the repair chose AO32x1 to AO32x2 once). The wires are detached around the swap, since a swap
   with them in place stopped the session in the global router; on run 13's final database
   the DEF written after detaching, swapping and attaching equals the one before, apart from
   the swapped masters. In run 14 it took setup from -11.5 to +11.5 ps with 31 cells, and
   sign-off's setup passed in every mode and corner.
+- Leakage recovery. The last session (``flow/eco_power.tcl``) raises the threshold of every
+  cell whose worst setup slack is at least 10 ps, SLVT to LVT and then LVT to RVT. Clock
+  tree cells, clock gates, flops and cells marked don't touch stay as built. A swap on a
+  path that then ends below 10 ps of setup or 3 ps of hold, or at a slew or capacitance
+  violation, is taken back, in rounds until none is left. The three thresholds share every
+  outline and pin shape, so the wires stay as routed, and the session stops if a kept swap
+  changes a footprint.
+
+RVT is placed by the leakage recovery alone. Synthesis, placement, the tree and every repair
+read LVT and SLVT, and only the recovery, the final report and GDS, the views and the check
+sessions read RVT as well. On run 17's final database the recovery gave the figures below
+(run 18). Swaps and slacks are the change session's (flow constraints, round 2's extracted
+wires), and power is sign-off's power check on the changed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 17
+     - SLVT to LVT only
+     - with LVT to RVT
+   * - cells kept swapped
+     - none
+     - 3,264
+     - 51,601
+   * - SLVT share of cells
+     - 6.3%
+     - 2.3%
+     - 2.3%
+   * - worst setup / hold (ps)
+     - +3.1 / +4.0
+     - +3.2 / +4.0
+     - +5.7 / +4.0
+   * - standard-cell power at SS (mW)
+     - 13.233
+     - 13.022
+     - 12.328
+   * - of which leakage (mW)
+     - 1.369
+     - 1.203
+     - 0.842
 
 Power grid
 ==========
