@@ -522,13 +522,17 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        spacing markers; sign-off counts none of them, since stock blocks break them too. It
        counts two M6.W.3 markers at (84.94, 50.77) um.
      - medium
-     - fixed
+     - fixed in the tree stage, not yet routed
      - The markers are the ends of a 100 x 64 nm M6 piece at the halfway trunk buffer's
        output: the trunk's rule gave M6 and M7 a width of 64 nm, an even multiple of the
        minimum, which M6.W.3 and M7.W.3 reject and the kit's width table leaves out. The
-       engineering change sets the rule to 32 nm with its 64 nm spacing and routes the trunk
-       again; the tree stage is to carry the same width in the next full run.
-     - run 14: no M6.W.3 marker (sign-off's ``drc``, 104 of 520 windows)
+       engineering change set the rule to 32 nm with its 64 nm spacing and routed the trunk
+       again (runs 14 to 17). The tree stage now builds the rule at 32 nm itself, and the
+       change keeps its step as a guard, which acts only on a rule wider than the minimum
+       (V-7).
+     - run 14: no M6.W.3 marker (sign-off's ``drc``, 104 of 520 windows). Run 18: the tree
+       stage alone, on placement parasitics, which show no layout. Run 19 (pending): the
+       M6.W.3 and M7.W.3 markers and whether the change still narrows the rule
    * - T-4
      - Each macro gate is the slowest gate of its leaf (25 fF of SRAM clock pin behind an
        ICGx4, about 49 ps), and for three macros the driving registers alone spread over 44
@@ -548,14 +552,18 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).
      - medium
-     - fixed in the engineering change
+     - fixed in the tree stage, not yet routed
      - The worst pin sits on ``clknet_leaf_7_core_clk_regs``, whose BUFx16f drives 60
        registers over 20 x 28 um: the tree builder's clusters of up to 60 sinks within 50 um
        are too large for 60 ps at TT. The change reads every clock pin's slew at TT in a
        session of its own and splits each net over 52 ps by a copy of its driver (35 nets).
-       Smaller clusters at the tree stage remain the fix at the cause, for the next full run.
+       The tree stage now carries the fix at the cause: leaves of 30 registers within 30 um,
+       ICGx5 copies over 24 registers and no register on a branch net. The change keeps its
+       split as a guard (V-7).
      - run 14: sign-off's ``clocks`` passes; worst 51.8 ps at TT in the change's first
-       attempt (own session)
+       attempt (own session). Run 18 (the tree stage alone, placement parasitics, an
+       estimate that reads routed slew low): no clock net over 52 ps at TT, worst 51.3 ps.
+       Run 19 (pending): the nets that the change still splits
    * - T-6
      - The change's repair read the extracted parasitics of the split clock nets, their
        parents and the copied gates' scan-enable nets by name, that is of their old pins, and
@@ -590,11 +598,14 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        extracting. Extraction now runs only in sessions that write a SPEF and no database.
      - run 16, sign-off's ``routing``, ``lvs`` and ``drc``
 
-Review of the hand-off
-======================
+Review of release 1.0
+=====================
 
-The release review worked through the hand-off of release 1.0 (run 17) as the top-level
-owner receives it. Four findings held. The figures are from run 17's database.
+The release review worked through release 1.0 (run 17) twice: its hand-off as the top-level
+owner receives it (V-1 to V-4), and its documents, records and open items against the
+repository and run 17's own reports (V-5 to V-8). V-9 was found later, while run 18 measured
+the leakage recovery on run 17's database. The figures are from run 17's database unless a
+row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -655,3 +666,63 @@ owner receives it. Four findings held. The figures are from run 17's database.
        ``RUN=NN`` is given, and a given name is kept for later calls.
      - ``make views`` twice on run 17's files: the second call rebuilds nothing, and
        ``make check-views`` passes
+   * - V-5
+     - The integration notes gave the signal wire length by layer of run 17 from a short
+       script in a scratch folder, which is not part of the repository, so the figures could
+       not be made again from a checkout.
+     - low
+     - fixed
+     - The table now cites sign-off's own ``wire_length_M2_um`` to ``wire_length_M7_um`` of
+       run 17. They equal the figures that stood there (114 mm of M2 to 21 mm of M7, 636 mm
+       in all), and run 17's record no longer names the script.
+     - the integration notes' figures against the ``wire_length_M*_um`` figures in run 17's
+       sign-off report (113,893 to 20,918 um, 635,892 um in all, none on M1, M8 or M9)
+   * - V-6
+     - The figures of the third SRAM clock-offset attempt stood in ``signoff/pending``, the
+       README, T-4 and run 17's record, while the script that made them lived in a scratch
+       clone outside the repository. The figures of an open item could not be made again.
+     - medium
+     - fixed
+     - The script could not be recovered, so the figures are withdrawn in all four places
+       (``987782a``). Each keeps a sentence that the attempt was made.
+     - T-4 and the ``own:clock_tree:sram_offset`` row of ``signoff/pending``
+   * - V-7
+     - Two causes were mended only by the engineering change on the routed database: the
+       tree stage's leaf clusters of up to 60 registers (T-5, 35 clock nets split in run 17)
+       and the trunk rule's 64 nm width (T-3). A database routed without the change carries
+       up to 112.0 ps of clock slew at TT (run 13) and two M6.W.3 markers.
+     - medium
+     - fixed in the tree stage, not yet routed
+     - Both fixes moved into the tree stage: leaves of 30 registers within 30 um, ICGx5
+       copies over 24 registers, no register on a branch net, and the trunk rule at 32 nm
+       with 64 nm spacing (run 18's tree stage record). The change keeps its split and its
+       rule step as guards.
+     - run 18 on placement parasitics: no clock net over 52 ps at TT, worst 51.3 ps, on an
+       estimate that read at most 53.9 ps on run 17's tree and so reads routed slew low.
+       Run 19 (pending): whether the change still finds nets to split, and the M6.W.3 and
+       M7.W.3 markers
+   * - V-8
+     - T-1 (DRT-1231 in the change's first routing attempt of every run) named the pin,
+       ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE``, but not why the router stops on it.
+     - low
+     - handled
+     - The cause is the router's. The net's wire ends on the pin at a boundary of the first
+       pass's worker grid, and every access point of the pin lies west of it, outside the
+       box of the worker that takes the pin in (T-1 gives the evidence). The new-session
+       retry stays as the fallback.
+     - T-1, and ``runs/17_eco_access_scan.py``, which lists every routed pin in that
+       position
+   * - V-9
+     - ``checks/timing_session.tcl`` reads hold in ``func`` on run 17 at -1.3 ps at SS,
+       +0.5 ps at TT and -7.8 ps at FF, where sign-off reads +11.4, +12.9 and +3.9 ps. The
+       required times agree, and at the worst endpoints (the scan inputs of
+       ``u_builder.ring[6]`` at SS, ``u_lit_buf1.u_collar.group_mismatch[14]`` at FF) the
+       data arrives 11.8 to 13.7 ps earlier in the check session.
+     - medium
+     - open
+     - The cause has not been found. Without the RVT Liberty the session gives the same
+       -7.8 ps at FF, so the gap lies in the session and not in the threshold swaps. Until it
+       is found, hold is judged by sign-off's figures. ``checks/clock_tree.tcl`` and
+       ``checks/bist_paths.tcl`` time in the same session and may carry the same gap.
+     - run 18's leakage recovery record (each mode and corner in the check session against
+       sign-off on run 17)
