@@ -8,6 +8,13 @@ parasitics; its hold column is the worst of every mode and corner. Run 08 stops 
 clock tree and is timed by the flow at the slow and fast corners with placement parasitics.
 Area is the placed design area with the macros (15,069 um2) unless the row says otherwise.
 
+Run 18 is no full run. Its two records are trials on run 17's databases: the tree stage alone
+on the placed database, measured with placement parasitics, and the leakage recovery on the
+final database, timed in the change's own session on its extracted wires. Run 17's power by
+unit and kind and the workload estimates of its ``3_place``, ``4_cts`` and final databases
+(`run 17 power split <17_power_split.rst>`_) are measurements of run 17 and have no row.
+Run 19 is in progress, and its figures will be entered when it ends.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 16 22 10 12 10 10 14
@@ -149,7 +156,7 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - +3.9
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,695 (cells 11,626)
-   * - `18 <18_tree_stage.rst>`_
+   * - `18 <18_tree_stage.rst>`__
      - run 17's placed database, tree stage of this run
      - clock tree stage and its repair, placement parasitics
      - -0.7 (``func``, SS)
@@ -157,3 +164,21 @@ Area is the placed design area with the macros (15,069 um2) unless the row says 
      - +11.1 (``func``, FF)
      - not routed
      - 11,758 cells only (run 17's tree: 11,715)
+   * - `18 <18_vt_recovery.rst>`__
+     - run 17's final database, leakage recovery (``flow/eco_power.tcl``)
+     - leakage recovery in the change's session, extracted wires, and sign-off's power check
+       alone; no GDS
+     - +3.2 (SLVT to LVT), +5.7 (with LVT to RVT)
+     - 0
+     - +4.0 (change session)
+     - wires unchanged, not routed again
+     - as run 17 (every swap keeps its outline)
+   * - 19
+     - ``65db7fb`` from a clean checkout (release 1.1: tree stage, leakage recovery,
+       narrowed register enables, per-mode SDC and shift models)
+     - ``make signoff`` in progress
+     - running
+     - running
+     - running
+     - running
+     - running
