@@ -35,9 +35,10 @@ length and shape count on all 83,404 nets. The Makefile's ``finish`` rule remake
 report and GDS whenever ``6_1_fill.odb`` is newer than the GDS, so a new GDS is made from the
 changed database.
 
-The flow reads only LVT and SLVT, so the RVT step is skipped in ``make``. To measure it, the
-session was also run with ``ASAP7_USE_VT="LVT SLVT RVT"`` on the command line, and it read the
-RVT LEF into the database itself.
+At the time of these measurements the flow read only LVT and SLVT, so the RVT step was
+skipped in ``make``. To measure it, the session was also run with
+``ASAP7_USE_VT="LVT SLVT RVT"`` on the command line, and it read the RVT LEF into the
+database itself. The flow now runs it so (see below).
 
 Results
 -------
@@ -180,18 +181,14 @@ logic 4.2 mW.
 RVT in the flow
 ---------------
 
-Before the RVT step can run in ``make``, every list of thresholds must name RVT:
-
-- ``flow/config.mk`` (``ASAP7_USE_VT``), or the change's flow variant alone, so that the last
-  session reads RVT Liberty and the final report and GDS merge read the RVT views. Changing
-  ``flow/config.mk`` clears every stage, and synthesis and repair may then place RVT cells too.
-- ``views/timing.tcl``, whose slow and fast timing models read LVT and SLVT only.
-- ``checks/timing_session.tcl``, whose sessions read LVT and SLVT only.
-- ``flow/eco_clock_slew.tcl`` reads typical LVT and SLVT. No RVT cell exists in its round, so it
-  needs no change.
-
-``checks/power_runs.py``, ``checks/gate_netlist.py`` and ``checks/layout.tcl`` already list
-RVT, and sign-off's power run reads the RVT SS Liberty.
+Commit ``4bbc170`` turns the RVT step on. The Makefile gives the recovery session and the
+final report and GDS ``ASAP7_USE_VT="LVT SLVT RVT"`` (the change's flow variant only, so that
+synthesis, repair and the change's earlier sessions keep LVT and SLVT), and the views
+(``views/corner.tcl``), the views check's bare sessions and ``checks/timing_session.tcl``
+read RVT as well. ``flow/eco_clock_slew.tcl`` reads typical LVT and SLVT, and no RVT cell
+exists in its round, so it is unchanged. ``checks/power_runs.py``, ``checks/gate_netlist.py``
+and ``checks/layout.tcl`` already listed RVT, and sign-off's power run reads the RVT SS
+Liberty. Run 19 is the first full run with the step.
 
 Not checked
 -----------
