@@ -478,8 +478,8 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - The engineering change's detailed routing stopped with DRT-1231 on a net the change
        had not touched. Called again in the same session with that net's wires removed, the
        router kept the 116 violations of its stopped pass through 20 passes. Every run since
-       stops its first attempt on the same pin,
-       ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE`` on ``net11642``.
+       stopped its first attempt on the same pin,
+       ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE`` on ``net11642``, up to run 17.
      - high
      - worked around
      - The stop comes from the router, not from the change. The change holds every unchanged
@@ -505,7 +505,10 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        routed pin in this position. Round 1 was run again alone on run 17's routed database
        (6 min, 4.3 GB, the same 385 legalized cells), and on the database that it hands to
        the router (82,590 routed nets) the scan finds this one pin. It finds none in the
-       databases that each round of run 17's change routed, and round 2 routed in one attempt
+       databases that each round of run 17's change routed, and round 2 routed in one attempt.
+       Run 19 (new netlist and tree): the first attempt of round 1 stopped in its second pass
+       with DRT-1231 on ``u_builder.u_merge.stage_keys[311]$_DFFE_PP_/SI``; the retry in a
+       new session routed to 0 violations, and round 2 routed in one attempt
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
@@ -522,7 +525,7 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        spacing markers; sign-off counts none of them, since stock blocks break them too. It
        counts two M6.W.3 markers at (84.94, 50.77) um.
      - medium
-     - fixed in the tree stage, not yet routed
+     - fixed in the tree stage
      - The markers are the ends of a 100 x 64 nm M6 piece at the halfway trunk buffer's
        output: the trunk's rule gave M6 and M7 a width of 64 nm, an even multiple of the
        minimum, which M6.W.3 and M7.W.3 reject and the kit's width table leaves out. The
@@ -531,8 +534,9 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        change keeps its step as a guard, which acts only on a rule wider than the minimum
        (V-7).
      - run 14: no M6.W.3 marker (sign-off's ``drc``, 104 of 520 windows). Run 18: the tree
-       stage alone, on placement parasitics, which show no layout. Run 19 (pending): the
-       M6.W.3 and M7.W.3 markers and whether the change still narrows the rule
+       stage alone, on placement parasitics, which show no layout. Run 19: the change found
+       no trunk net to route again, and sign-off's ``drc`` lists no M6.W.3 or M7.W.3
+       marker (104 of 520 windows)
    * - T-4
      - Each macro gate is the slowest gate of its leaf (25 fF of SRAM clock pin behind an
        ICGx4, about 49 ps), and for three macros the driving registers alone spread over 44
@@ -552,18 +556,24 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).
      - medium
-     - fixed in the tree stage, not yet routed
+     - partly fixed in the tree stage
      - The worst pin sits on ``clknet_leaf_7_core_clk_regs``, whose BUFx16f drives 60
        registers over 20 x 28 um: the tree builder's clusters of up to 60 sinks within 50 um
        are too large for 60 ps at TT. The change reads every clock pin's slew at TT in a
        session of its own and splits each net over 52 ps by a copy of its driver (35 nets).
        The tree stage now carries the fix at the cause: leaves of 30 registers within 30 um,
        ICGx5 copies over 24 registers and no register on a branch net. The change keeps its
-       split as a guard (V-7).
+       split as a guard (V-7). In run 19 it still split 8 nets: gate copies of 29 to 32
+       registers on an ICGx5 (52.5 to 58.8 ps at TT) and ``clknet_leaf_13_core_clk``, a
+       BUFx12f leaf that drives 14 clock gates and an inverter over 22 x 30 um (90.3 ps).
+       Gate copies of at most 24 registers would remove the first kind, at about 100 more
+       gates and 775 more hold cells in run 18's trial C, and the leaf needs the gates'
+       larger clock pins counted in its cluster.
      - run 14: sign-off's ``clocks`` passes; worst 51.8 ps at TT in the change's first
        attempt (own session). Run 18 (the tree stage alone, placement parasitics, an
        estimate that reads routed slew low): no clock net over 52 ps at TT, worst 51.3 ps.
-       Run 19 (pending): the nets that the change still splits
+       Run 19 (routed): the change split 8 nets, against 35 in run 17, and sign-off's
+       ``clocks`` passes with 51.7 ps at TT
    * - T-6
      - The change's repair read the extracted parasitics of the split clock nets, their
        parents and the copied gates' scan-enable nets by name, that is of their old pins, and
@@ -692,15 +702,16 @@ row names another run.
        and the trunk rule's 64 nm width (T-3). A database routed without the change carries
        up to 112.0 ps of clock slew at TT (run 13) and two M6.W.3 markers.
      - medium
-     - fixed in the tree stage, not yet routed
+     - trunk rule fixed, slew partly fixed
      - Both fixes moved into the tree stage: leaves of 30 registers within 30 um, ICGx5
        copies over 24 registers, no register on a branch net, and the trunk rule at 32 nm
        with 64 nm spacing (run 18's tree stage record). The change keeps its split and its
        rule step as guards.
      - run 18 on placement parasitics: no clock net over 52 ps at TT, worst 51.3 ps, on an
        estimate that read at most 53.9 ps on run 17's tree and so reads routed slew low.
-       Run 19 (pending): whether the change still finds nets to split, and the M6.W.3 and
-       M7.W.3 markers
+       Run 19: no trunk net to route again and no M6.W.3 or M7.W.3 marker at sign-off, but
+       the change still split 8 clock nets over 52 ps at TT (T-5), so the slew half stays
+       open
    * - V-8
      - T-1 (DRT-1231 in the change's first routing attempt of every run) named the pin,
        ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE``, but not why the router stops on it.
