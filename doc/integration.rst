@@ -10,12 +10,12 @@ one per compression channel. What is seen at the ports, cycle by cycle, is speci
 ``doc/interface.rst``. These notes cover what the top level needs to place, clock, power and
 test the block.
 
-The figures come from run 17 (``runs/17_release.rst``), a ``make signoff`` from a clean
-checkout that passed sign-off (``SIGNOFF PASS``), and the views are that run's. Tables that
-name another run keep that run's figures, where run 17 would give the same (the pin
-positions, for example, are identical in runs 13 and 17). One own target is missed, the SRAM
-clock pins against the registers that drive them, so the release is not fully signed off;
-it is listed under Open items and in ``signoff/pending``. Figures that rest on the
+The figures come from run 19, a ``make signoff`` of commit ``65db7fb`` from a clean
+checkout with an empty build folder, which passed sign-off (``SIGNOFF PASS``), and the views
+are that run's. Release 1.0 was run 17 (``runs/17_release.rst``), and its figures are kept
+where a text compares the two runs or names an experiment made on run 17's database. Where
+a figure of the project's own checks was not read from run 19, the table keeps run 17's and
+says so. Own targets that are missed are listed under Open items. Figures that rest on the
 typical-only SRAM views (SRAM timing and power, and the drop that follows from that power)
 are estimates.
 
@@ -173,10 +173,17 @@ Outline and pins
 The die is 257.526 x 199.26 um (51,315 um2) and the core 253.206 x 194.94 um. Every signal
 pin is a 0.024 x 0.084 um shape on the die edge. The stream pins use the gaps between the
 SRAMs that stand on the west and east edges, so the splitter and the assembler connect on M4
-in bands 3.7 um (west) and 19.4 um (east) tall near mid-height. The bits of a bus are not in
+in bands 3.7 um (west) and 13.7 um (east) tall near mid-height. The bits of a bus are not in
 bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
 
-.. list-table:: Pins (run 17, ``6_final.odb``; x for the south edge, y for the west and east edges, um)
+Pins are placed by the flow, so they can move from one run to the next. Against run 17, 79
+of the 155 pin bits moved in run 19, all on the same side and layer. The east band shrank from
+88.236 to 107.628 um to 89.676 to 103.404 um, with every ``m_axis`` bit in a new place,
+``bist_done`` and ``bist_fail`` moved about 15 um east and ``test_mode`` 0.576 um west. The
+clock, reset and scan pins and the whole west band stayed where they were. A top level
+planned on run 17's pins must take the new positions from run 19's ``fecamp_hle.pins.csv``.
+
+.. list-table:: Pins (run 19, ``fecamp_hle.pins.csv``; x for the south edge, y for the west and east edges, um)
    :header-rows: 1
    :widths: 24 7 6 8 7 20 28
 
@@ -234,14 +241,14 @@ bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
      - 1 each
      - south
      - M5
-     - 133.164, 133.932
+     - 148.524, 148.812
      - registers
    * - ``test_mode``
      - in
      - 1
      - south
      - M5
-     - 212.652
+     - 212.076
      - clock multiplexer and scan output gates, through one buffer at the pin
    * - ``s_axis_tdata[31:0]``, ``s_axis_tkeep[3:0]``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``
@@ -264,14 +271,14 @@ bit order along the edge, and ``fecamp_hle.pins.csv`` gives each bit's position.
      - 75
      - east
      - M4
-     - 88.236 to 107.628
+     - 89.676 to 103.404
      - registers
    * - ``m_axis_tready``
      - in
      - 1
      - east
      - M4
-     - 107.532
+     - 102.348
      - register
 
 Port budgets
@@ -338,57 +345,101 @@ SRAM clock pins.
 
 The spine must treat the block as one sink whose insertion delay is the mean arrival at its
 registers. The port budgets count from that arrival, so the splitter and the assembler must be
-clocked at it too. The table gives the figures of run 17 with extracted parasitics, with the
-input driver of the sign-off constraints on ``clk``.
+clocked at it too. The table gives the figures with extracted parasitics, with the input
+driver of the sign-off constraints on ``clk``.
 
-.. list-table:: Insertion delay from the clock pin (ps, run 17)
+.. list-table:: Insertion delay from the clock pin (ps)
    :header-rows: 1
-   :widths: 16 10 20 27 27
+   :widths: 16 10 18 18 19 19
 
    * - Mode
      - Corner
-     - Mean arrival (sign-off)
-     - Registers, late, earliest to latest
-     - SRAM clock pins, late
+     - Mean arrival, run 19 (sign-off)
+     - Mean arrival, run 17 (sign-off)
+     - Registers, late, earliest to latest (run 17)
+     - SRAM clock pins, late (run 17)
    * - ``func``, ``bist``
      - SS
+     - 283.3
      - 276.5
      - 257.1 to 332.4
      - 298.2 to 327.6
    * - ``func``, ``bist``
      - TT
+     - 223.9
      - 221.0
      - not measured
      - not measured
    * - ``func``, ``bist``
      - FF
+     - 193.4
      - 192.4
      - 177.2 to 237.5
      - 199.7 to 231.5
    * - ``shift``
      - SS
+     - 282.0
      - 275.2
      - 255.4 to 330.7
      - 296.6 to 326.0
    * - ``shift``
      - TT
+     - 222.8
      - 219.8
      - not measured
      - not measured
    * - ``shift``
      - FF
+     - 192.3
      - 191.3
      - 175.8 to 236.1
      - 198.3 to 230.0
 
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
-late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. The timing
-models carry the same tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-``clk`` (rise): 229.4 and 313.2 ps in ``fecamp_hle_func_slow.lib``, 159.4 and 224.5 ps in
-``fecamp_hle_func_fast.lib``, without the input driver. The SRAM clock pins load the tree with the
+late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``, and run 19's
+were not read, so the ranges are run 17's. The timing models of run 19 carry the same tree
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin (rise),
+without the input driver:
+
+.. list-table:: Clock tree arcs of the models (rise, ps)
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Model
+     - Pin
+     - Min, run 19
+     - Max, run 19
+     - Min, run 17
+     - Max, run 17
+   * - ``fecamp_hle_func_slow.lib``
+     - ``clk``
+     - 232.7
+     - 316.3
+     - 229.4
+     - 313.2
+   * - ``fecamp_hle_func_fast.lib``
+     - ``clk``
+     - 160.1
+     - 224.0
+     - 159.4
+     - 224.5
+   * - ``fecamp_hle_shift_slow.lib``
+     - ``scan_clk``
+     - 231.8
+     - 314.6
+     - no model
+     - no model
+   * - ``fecamp_hle_shift_fast.lib``
+     - ``scan_clk``
+     - 159.4
+     - 222.6
+     - no model
+     - no model
+
+Run 17's ``func`` models were named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. The SRAM clock pins load the tree with the
 capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
 pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
-in the trunk (132.7 ps against 134.4 ps at SS).
+in the trunk (132.7 ps against 134.4 ps at SS in run 17, from the same check).
 
 Reset
 =====
@@ -460,9 +511,9 @@ tests the 13 SRAMs with March C- and a final element that writes zeros, then sen
 beat on ``m_axis`` with ``m_axis_tuser`` = 1 (bits 12:0 a fail flag for each memory, bit 13
 their OR). ``bist_done`` rises and ``bist_fail`` takes bit 13 in the cycle the status beat is
 first offered. Both were cleared when the start packet was taken and hold until the next
-start or a reset. In run 17 the bench's BIST runs (``+test=bist``, the run with a stuck bit
-in each macro type, and ``+test=bist_stalls``) passed on the final netlist (sign-off's
-``gatesim``).
+start or a reset. In run 19 the bench's BIST runs (``+test=bist``, the run with a stuck bit
+in each macro type, and ``+test=bist_stalls``) passed on the final netlist from all four
+starts (sign-off's ``gatesim``), as they did in run 17.
 
 For scan, ``test_mode`` = 1 switches every register to ``scan_clk``. While ``test_mode`` is 0
 the scan outputs are held at 0, so a top level that does not use scan ties ``test_mode`` and
@@ -630,7 +681,40 @@ back to back with all 256 literals, every lane and SRAM busy) at SS in ``func``,
 SRAM powers of the specification added. The figures below are estimates, because the SRAM
 part rests on those figures and on the typical-only SRAM views.
 
-.. list-table:: Power-virus run (run 17, SS, 0.63 V)
+.. list-table:: Power-virus run by kind (SS, 0.63 V, mW)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group (sign-off's ``*_power_mw``)
+     - Run 19
+     - Run 17
+   * - clock tree and clock gates
+     - 4.072
+     - 4.576
+   * - sequential (flops)
+     - 3.019
+     - 4.464
+   * - combinational
+     - 3.317
+     - 4.193
+   * - standard cells, the three above
+     - 10.408
+     - 13.233
+   * - macros (Liberty and the specification's figures)
+     - 59.963
+     - 59.967
+   * - total
+     - 70.371
+     - 73.200
+
+The standard cells take 2.8 mW less in run 19, most of it in the flops and the logic. Run
+19 is the first release run whose engineering change ends with the leakage recovery, which
+places RVT cells off the critical paths, and the standard cells' leakage at SS is 0.880 mW
+(sign-off's power split of run 19). Of the 59.963 mW
+in the macros, 26.163 mW come from the typical-only Liberty views and 33.800 mW from the
+specification's figures.
+
+.. list-table:: Power-virus drop (run 19, SS, 0.63 V)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -638,33 +722,36 @@ part rests on those figures and on the typical-only SRAM views.
      - VDD
      - VSS
    * - power, of which SRAMs
-     - 73.2 mW, 60.0 mW
+     - 70.4 mW, 60.0 mW
      - the same
    * - rail current (power over supply)
-     - 116.2 mA
-     - 116.2 mA
+     - 111.7 mA
+     - 111.7 mA
    * - largest current in one grid segment
      - 2.1 mA
-     - 2.1 mA
+     - 2.0 mA
    * - worst static drop
-     - 8.65 mV (1.37%) at ``clkbuf_2_1_0_core_clk``
-     - 8.57 mV (1.36%) at ``clkload0``
+     - 8.55 mV (1.36%) at ``clkbuf_2_1_0_core_clk``
+     - 7.11 mV (1.13%) at ``clkbuf_leaf_2_core_clk``
    * - limit (3% at 1.25 times the power)
      - 2.4%
      - 2.4%
 
-The drop meets its limit on both rails (run 07: 8.41% and 8.54% at 101.3 mW, before clock
-gating and the dense grid). The worst points are clock buffers between the two columns of
-histogram regfiles west of the centre. The maps are ``ir/VDD_drop.png`` and
+The drop meets its limit on both rails (run 17: 8.65 mV, 1.37% on VDD and 8.57 mV, 1.36% on
+VSS at 73.2 mW; run 07: 8.41% and 8.54% at 101.3 mW, before clock gating and the dense
+grid). The worst points are clock buffers west of the centre, the VDD one between the two
+columns of histogram regfiles as in run 17 (at 90.4, 114.8 um) and the VSS one further south
+(at 86.6, 68.6 um). These are the sign-off drop logs and the cells' voltages of run 19. The maps are ``ir/VDD_drop.png`` and
 ``ir/VSS_drop.png``. The block's own drop counts against its share of the chip's budget, and
 the drop of the bumps and package above comes on top.
 
 Layers and keep-outs
 ====================
 
-Signals use M2 to M7. On run 17's final database sign-off measured 114 mm of M2, 192 mm of
-M3, 143 mm of M4, 104 mm of M5, 62 mm of M6 and 21 mm of M7, 636 mm in all, and none on M1,
-M8 or M9 (its ``wire_length_M*_um`` figures). The power grid uses M1 and
+Signals use M2 to M7. On run 19's final database sign-off measured 114 mm of M2, 193 mm of
+M3, 143 mm of M4, 101 mm of M5, 69 mm of M6 and 23 mm of M7, 643 mm in all, and none on M1,
+M8 or M9 (its ``wire_length_M*_um`` figures). Run 17 had 636 mm in all, about 7 mm less on M6,
+2 mm less on M7 and 3 mm more on M5. The power grid uses M1 and
 M2 rails, straps on M5, M6 and M7, and the bump straps on M8 and M9. The SRAMs block M1 to M4. Signal pins are on M4
 (west and east edges) and M5 (south edge).
 
@@ -677,24 +764,36 @@ ended 2 um short of the north edge), so the top level needs no keep-out beyond t
 Open items
 ==========
 
-Run 17 passes sign-off. One own target is missed, and it stands in ``signoff/pending``.
+Run 19 passes sign-off. The own targets below are missed. The first stands in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 38 36
 
    * - Item
-     - Figure (run 17)
+     - Figure
      - What it means at the top level
    * - SRAM clock pins against the registers that drive them
-     - up to 54.7 ps at SS and 41.4 ps at FF against 20 ps (three attempts, see
-       ``runs/17_release.rst``)
+     - up to 54.7 ps at SS and 41.4 ps at FF against 20 ps in run 17 (three attempts, see
+       ``runs/17_release.rst``). Run 19's figure was not read
      - none at the pins. Setup and hold at the SRAM inputs are met in sign-off with this
        offset
    * - trunk delay
-     - 134.4 ps at SS against the plan's budget of 100 ps
-     - none. The insertion delay (332.4 ps at SS) meets its limit of 350 ps
+     - 134.4 ps at SS against the plan's budget of 100 ps in run 17. Run 19's figure was not
+       read
+     - none. The insertion delay (332.4 ps at SS in run 17) meets its limit of 350 ps
+   * - port registers against their mean arrival
+     - 41.8 ps at SS and 31.7 ps at TT in ``func`` and ``bist`` against 30 ps in run 19
+       (sign-off's port skew, limit 50 ps), at the ``m_axis_tvalid`` flop. 22.6 ps at SS in
+       run 17
+     - the ``m_axis_tvalid`` output leaves that much earlier than the budget assumes. The
+       models carry each output's own clock-to-output, and sign-off meets setup and hold at
+       every port with the budgets
 
-Setup and hold in every mode and corner, data and clock slew, the drop, insertion delay,
-skew (75.3 ps at SS) and the port registers meet their limits in run 17, the layout is clean
-in sign-off's DRC and LVS, and the netlist is proved against the RTL.
+Setup (+5.3 ps) and hold (+9.8 ps) in every mode and corner, clock slew (51.7 ps at TT), the
+drop and sign-off's skew and port register limits are met in run 19, the layout is clean in
+sign-off's DRC and LVS, and the final netlist is proved equal to the synthesized netlist
+(sign-off's ``equiv``). Run 19's own clock tree
+check (insertion delay, skew with the SRAM clock pins, SRAM offsets) was not read, and in run
+17 it gave an insertion delay of 332.4 ps and a skew of 75.3 ps at SS.

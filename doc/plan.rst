@@ -846,6 +846,13 @@ routed slew low.
 
 Run 17's insertion delay at sign-off was 332.4 ps, 20.6 ps under this estimate of its tree.
 
+Run 19 is the first full run with the present stage. Its routed tree still had 8 clock nets
+over 52 ps at TT, which the engineering change split (see Floorplan, the change's clock
+split), against 35 in run 17. After the change, sign-off read at most 51.7 ps of clock slew
+at TT and a mean clock arrival of 283.3 ps at SS in ``func`` (run 17: 51.9 and 276.5 ps).
+The port registers of ``func`` lay within 41.8 ps of their mean at SS, against 22.6 ps in run
+17 (sign-off's port skew). The farthest is the ``m_axis_tvalid`` flop, 41.8 ps before the mean.
+
 Reset
 =====
 
@@ -1078,8 +1085,8 @@ and mended them with 52 cells.
 
 Four steps of the change act on what only the routed database shows. The first two answered
 misses of run 13. The tree stage now carries both fixes itself (see Clocks), so these two
-steps remain as guards and are meant to find nothing to do. Run 19, the first full run with
-that tree stage, will show whether they still act.
+steps remain as guards and are meant to find nothing to do. In run 19, the first full run
+with that tree stage, the trunk step found nothing, but the clock split still acted on 8 nets.
 
 - Clock slew at TT. The flow's sessions load the slow and fast corners only, so a session of
   its own (``flow/eco_clock_slew.tcl``) reads the routed database at the typical corner with
@@ -1092,13 +1099,18 @@ that tree stage, will show whether they still act.
   ICGx4 nets of 28 to 32 registers. Run 17's change split 35 nets as well. The tree stage's
   leaves of 30 registers and its ICGx5 copies read no clock net over 52 ps on run 17's
   placement (run 18, placement parasitics, worst 51.3 ps), but that estimate reads routed
-  slew low.
+  slew low. In run 19, with that tree stage, round 1 listed 8 of 915 clock nets over 52 ps
+  at TT. The worst, at 90.3 ps, was ``clknet_leaf_13_core_clk``, a BUFx12f leaf of the
+  gates' tree that drives 14 clock gates and one inverter over 22 x 30 um. The other seven were ICGx5 gate copies of 29 to 32 registers
+  at 52.5 to 58.8 ps, just over the line. After the change, sign-off read at most 51.7 ps of
+  clock slew at TT (run 19).
 - Trunk rule. The kit's width table for M6 and M7 allows 32, 160, 288, 416 and 544 nm, and
   the deck rejects a width that is an even multiple of 32 nm (M6.W.3, M7.W.3). Up to run 17
   the tree stage gave the trunk 64 nm, which broke M6.W.3 at the halfway trunk buffer's
   output in run 13. Where the rule is wider than a layer's minimum, the change sets it to
   32 nm, keeps its 64 nm spacing, and routes the trunk nets again. The tree stage now builds
-  the rule at 32 nm, so the step is meant to find nothing to narrow.
+  the rule at 32 nm, so the step is meant to find nothing to narrow, and in run 19 it found 0
+  trunk nets to route again.
 - Setup on extracted wires. The first of the two last sessions repairs setup on round 2's
   extracted wires by threshold swaps alone (``repair_timing -sequence vt_swap``, 3 ps
   margin). A swapped cell keeps its outline and every pin shape, so no wire changes and the
@@ -1119,37 +1131,52 @@ that tree stage, will show whether they still act.
 RVT is placed by the leakage recovery alone. Synthesis, placement, the tree and every repair
 read LVT and SLVT, and only the recovery, the final report and GDS, the views and the check
 sessions read RVT as well. On run 17's final database the recovery gave the figures below
-(run 18). Swaps and slacks are the change session's (flow constraints, round 2's extracted
-wires), and power is sign-off's power check on the changed database.
+(run 18), and run 19 ran it as part of its own change. Swaps and slacks are the change
+session's (flow constraints, round 2's extracted wires). Power is sign-off's power check on
+the changed database, except the session's leakage at SS, which the session reads itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Run 17
-     - SLVT to LVT only
-     - with LVT to RVT
+     - Run 18, SLVT to LVT only
+     - Run 18, with LVT to RVT
+     - Run 19
    * - cells kept swapped
      - none
      - 3,264
      - 51,601
+     - 51,615 (1,905 SLVT to RVT, 1,196 SLVT to LVT, 48,514 LVT to RVT)
    * - SLVT share of cells
      - 6.3%
      - 2.3%
      - 2.3%
-   * - worst setup / hold (ps)
+     - not read
+   * - worst setup / hold in the session (ps)
      - +3.1 / +4.0
      - +3.2 / +4.0
      - +5.7 / +4.0
+     - +5.3 / +9.8
+   * - leakage at SS in the session, before and after (mW)
+     -
+     -
+     -
+     - 1.258, 0.839
    * - standard-cell power at SS (mW)
      - 13.233
      - 13.022
      - 12.328
+     - 10.408
    * - of which leakage (mW)
      - 1.369
      - 1.203
      - 0.842
+     - 0.880
+
+Run 19's standard-cell power is not comparable with run 18's column, which was taken on run
+17's layout. Its slacks in sign-off were +5.3 ps of setup and +9.8 ps of hold.
 
 Power grid
 ==========
@@ -1609,9 +1636,10 @@ simulation, which plays the bench on the synthesized and the final netlist from 
 starts and from all ones. Its BIST runs are ``+test=bist`` (every collar passes and
 ``bist_done`` rises with ``bist_fail`` low), the failing run with a stuck bit in every macro
 type (``bist_fail`` rises, and the pins clear at the next start packet) and
-``+test=bist_stalls``. In run 17 (the release run) all three passed on the final netlist from
+``+test=bist_stalls``. In run 19, release 1.1, all three passed on the final netlist from
 each of the four starts, as did every other bench run (sign-off's ``gatesim``, items
 ``final/test=bist``, ``final/test=bist,...stuck...`` and ``final/test=bist_stalls,seed=4``).
+They passed in run 17, release 1.0, as well.
 
 The project's own checks cover only what sign-off does not measure. ``make checks`` runs them
 on the final database, netlist and hand-off views, and ``make bad-inputs`` shows each of them
@@ -1686,7 +1714,7 @@ The figures below were measured on the runs named in runs/.
      - 1,020 to 1,028 (the builder's own bench)
    * - synthesized cells
      - about 81,000
-     - 75,494 with clock gating (run 17); 80,518 at the frozen RTL (run 07)
+     - 74,596 with clock gating (run 19; 75,494 in run 17); 80,518 at the frozen RTL (run 07)
    * - cell area at the floorplan, scan flops counted
      - about 11,100 um²
      - 11,088.5 um² (run 07)
@@ -1695,13 +1723,13 @@ The figures below were measured on the runs named in runs/.
      - 253.206 × 194.940 um, 1.30, 53.0% at the floorplan (run 07)
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
-     - 81,738, utilization 54.1% (run 17)
+     - 81,764 (run 19), utilization 54.1% (run 17, own layout check; run 19's not read)
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
-     - +3.1 ps (run 17)
+     - +5.3 ps (run 19; +3.1 ps in run 17)
    * - worst hold slack, every mode and corner (sign-off)
      - ≥ 0
-     - +3.9 ps (run 17)
+     - +9.8 ps (run 19; +3.9 ps in run 17)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
      - 332.4 ps in ``func`` and ``bist``, 330.7 ps in ``shift``, trunk 132.7 to 134.4 ps
@@ -1714,7 +1742,8 @@ The figures below were measured on the runs named in runs/.
      - 54.7 ps at SS, 41.4 ps at FF (run 17); missed after three attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
-     - 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in ``func`` and ``bist`` (run 17, sign-off's port skew)
+     - 41.8 ps at SS, 31.7 ps at TT, 27.2 ps at FF in ``func`` and ``bist`` (run 19, sign-off's
+       port skew), missed at SS and TT; 22.6, 25.2 and 27.1 ps in run 17
    * - hold delay cells
      - about 6,000
      - 7,422, of them 127 at SRAM inputs (0.06 a pin) (run 17)
@@ -1723,7 +1752,7 @@ The figures below were measured on the runs named in runs/.
      - 6.3% (run 17)
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
-     - 1.37% on VDD, 1.36% on VSS at 73.2 mW (run 17, estimate: typical-only SRAM views)
+     - 1.36% on VDD, 1.13% on VSS at 70.4 mW (run 19, estimate: typical-only SRAM views)
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush
