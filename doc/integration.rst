@@ -107,7 +107,7 @@ delay from that register's late arrival for ``-max`` and its early arrival for `
 derates included. An input delay therefore becomes the budget plus that arrival, and an
 output delay the budget minus it.
 
-.. list-table:: Clock arrivals behind the numbers (run 17, ps)
+.. list-table:: Clock arrivals behind the numbers (run 19, ps)
    :header-rows: 1
    :widths: 16 10 18 18 18 20
 
@@ -119,49 +119,54 @@ output delay the budget minus it.
      - ``s_axis`` input, ``-max``
    * - ``func``, ``bist``
      - SS
-     - 276.5
-     - 252.4
-     - 300.7
-     - 700.7
+     - 283.3
+     - 259.0
+     - 307.5
+     - 707.5
    * - ``func``, ``bist``
      - FF
-     - 192.4
-     - 176.8
-     - 208.0
-     - 608.0
+     - 193.4
+     - 177.6
+     - 209.2
+     - 609.2
    * - ``shift``
      - SS
-     - 275.2
-     - 251.4
-     - 299.0
-     - 4,299.0
+     - 282.0
+     - 258.1
+     - 305.9
+     - 4,305.9
    * - ``shift``
      - FF
-     - 191.3
-     - 176.0
-     - 206.6
-     - 4,206.6
+     - 192.3
+     - 176.8
+     - 207.7
+     - 4,207.7
 
-The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 17 to 0.1 ps. Counting
+The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 19 to 0.1 ps (run 17: 276.5 and 192.4 ps in ``func``, 275.2 and
+191.3 ps in ``shift``). Counting
 from the mean itself would have given the splitter 24 ps more at SS than sign-off allowed.
-Because the arrivals move by about 84 ps between SS and FF, one number cannot serve both
+Because the arrivals move by about 90 ps between SS and FF, one number cannot serve both
 corners, so there is one file per mode and corner. Each is read with the Liberty of its
 corner, as a multi-corner analysis pairs one constraint set with one library set, and the
 file names match the models'. The numbers belong to this layout. A new layout needs new
 files, which ``make views`` writes from its database.
 
-The files were compared with sign-off's own reading of ``constraints/`` on run 17's
-database and extracted parasitics. For ``func`` at SS and ``shift`` at FF, the worst setup
+Files written from run 17's database were compared with sign-off's own reading of
+``constraints/`` on that database and its extracted parasitics. For ``func`` at SS and ``shift`` at FF, the worst setup
 and hold slack of every port in each direction agreed within 0.001 ps (269 and 303 port
 figures). The worst setup slack was 3.1 ps and 5,205.7 ps, and hold 11.4 ps and 4.6 ps,
-with either file. The other four files were not compared this way. The views check reads
+with either file. The other four files were not compared this way, and run 19's files were
+not compared. The views check reads
 every file in a bare ``sta`` session with only the kit's Liberty of its corner and
 ``fecamp_hle.v``, and fails if a command fails or warns, a file is sourced, or a path from
 or to a port ends unconstrained.
 
-Run 17's views were made from the final files alone: the views check finds the database and
-the GDS to be the ones that sign-off read, and a second ``make views`` rebuilds nothing. Its
-manifest is ``runs/17_views_manifest.txt``. That run's SDC files were copies of
+Run 19's views were made by ``make views`` from the final files alone, and its manifest gives
+the checksums of the database and the GDS as sign-off read them. It is the first release
+whose views hold all four models and the six SDC files. Run 17's views were made from the
+final files as well: the views check found the database and the GDS to be the ones that
+sign-off read, and a second ``make views`` rebuilt nothing. Its manifest is
+``runs/17_views_manifest.txt``. That run's SDC files were copies of
 ``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it had models of ``func``
 only, named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run 07's GDS, by contrast,
 was merged again after sign-off by the old views target and differed from the signed-off one
@@ -340,66 +345,64 @@ Clock
 ``clk`` and ``scan_clk`` enter at the southwest corner, 41.3 um from the west edge, where the
 engine's clock spine ends. They meet in ``hle_clock_mux`` next to the pins, and ``test_mode``
 = 1 selects ``scan_clk``. A trunk on M6 and M7 takes the mux output to the centre of the block,
-and a balanced tree with one clock-gate level spreads from there to 13,125 registers and 17
-SRAM clock pins.
+and a balanced tree with one clock-gate level spreads from there to 13,126 registers and 17
+SRAM clock pins (run 19).
 
 The spine must treat the block as one sink whose insertion delay is the mean arrival at its
 registers. The port budgets count from that arrival, so the splitter and the assembler must be
 clocked at it too. The table gives the figures with extracted parasitics, with the input
 driver of the sign-off constraints on ``clk``.
 
-.. list-table:: Insertion delay from the clock pin (ps)
+.. list-table:: Insertion delay from the clock pin (ps, run 19)
    :header-rows: 1
-   :widths: 16 10 18 18 19 19
+   :widths: 16 10 20 27 27
 
    * - Mode
      - Corner
-     - Mean arrival, run 19 (sign-off)
-     - Mean arrival, run 17 (sign-off)
-     - Registers, late, earliest to latest (run 17)
-     - SRAM clock pins, late (run 17)
+     - Mean arrival (sign-off)
+     - Registers, late, earliest to latest
+     - SRAM clock pins, late
    * - ``func``, ``bist``
      - SS
      - 283.3
-     - 276.5
-     - 257.1 to 332.4
-     - 298.2 to 327.6
+     - 258.9 to 335.6
+     - 297.3 to 331.5
    * - ``func``, ``bist``
      - TT
      - 223.9
-     - 221.0
      - not measured
      - not measured
    * - ``func``, ``bist``
      - FF
      - 193.4
-     - 192.4
-     - 177.2 to 237.5
-     - 199.7 to 231.5
+     - 177.8 to 236.9
+     - 194.3 to 225.9
    * - ``shift``
      - SS
      - 282.0
-     - 275.2
-     - 255.4 to 330.7
-     - 296.6 to 326.0
+     - 257.3 to 334.0
+     - 295.7 to 329.9
    * - ``shift``
      - TT
      - 222.8
-     - 219.8
      - not measured
      - not measured
    * - ``shift``
      - FF
      - 192.3
-     - 191.3
-     - 175.8 to 236.1
-     - 198.3 to 230.0
+     - 176.4 to 235.5
+     - 192.8 to 224.5
 
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
-late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``, and run 19's
-were not read, so the ranges are run 17's. The timing models of run 19 carry the same tree
-as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin (rise),
-without the input driver:
+late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. In
+``func`` at SS, run 19's mean arrival is 6.8 ps later than run 17's (276.5 ps) and its
+latest register 3.2 ps later (332.4 ps). At FF both are within about 1 ps of run 17's. The SRAM clock pins load the tree with the
+capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
+pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
+in the trunk (133.4 ps against 135.1 ps at SS).
+
+The timing models carry the same tree as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pin (rise), without the input driver.
 
 .. list-table:: Clock tree arcs of the models (rise, ps)
    :header-rows: 1
@@ -436,10 +439,7 @@ without the input driver:
      - no model
      - no model
 
-Run 17's ``func`` models were named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. The SRAM clock pins load the tree with the
-capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
-pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
-in the trunk (132.7 ps against 134.4 ps at SS in run 17, from the same check).
+Run 17's ``func`` models were named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``.
 
 Reset
 =====
@@ -533,11 +533,12 @@ reset synchronizer and the two asynchronously cleared port flops are off the cha
 
 ASAP7's scan flop (``SDFHx1``) has only a QN output, so every flop inverts the data it shifts.
 A chain of an odd number of flops gives out the complement of what went in, and one of an even
-number gives it out true. A pattern shifted through all 16 chains of run 17's final netlist
-came out after exactly the number of flops traced in each, with the polarity below (13,121
-flops in all).
+number gives it out true. A pattern shifted through all 16 chains of run 19's final netlist
+came out after exactly the number of flops traced in each, with the polarity below (13,122
+flops in all, one more than in run 17, where only chain 15 had 821 flops). The scan pins
+are where they were in run 17.
 
-.. list-table:: Scan chains (run 17, ``checks/scan_flush.py`` on the final netlist)
+.. list-table:: Scan chains (run 19, ``checks/scan_flush.py`` on the final netlist)
    :header-rows: 1
    :widths: 12 14 26 24 24
 
@@ -612,8 +613,8 @@ flops in all).
      - 47.340
      - 46.380
    * - 13
-     - 820
-     - true
+     - 821
+     - complement
      - 47.436
      - 45.804
    * - 14
@@ -764,8 +765,8 @@ ended 2 um short of the north edge), so the top level needs no keep-out beyond t
 Open items
 ==========
 
-Run 19 passes sign-off. The own targets below are missed. The first stands in
-``signoff/pending``.
+Run 19 passes sign-off. Two own targets and the trunk's budget are missed, and the first
+stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -775,25 +776,24 @@ Run 19 passes sign-off. The own targets below are missed. The first stands in
      - Figure
      - What it means at the top level
    * - SRAM clock pins against the registers that drive them
-     - up to 54.7 ps at SS and 41.4 ps at FF against 20 ps in run 17 (three attempts, see
-       ``runs/17_release.rst``). Run 19's figure was not read
+     - up to 60.8 ps at SS (``u_lit_buf0``) and 45.1 ps at FF against 20 ps, all 17 pins
+       over at SS and 15 at FF (run 19). Run 17: 54.7 ps and 41.4 ps, 15 and 10 pins over
+       (three attempts, see ``runs/17_release.rst``)
      - none at the pins. Setup and hold at the SRAM inputs are met in sign-off with this
        offset
-   * - trunk delay
-     - 134.4 ps at SS against the plan's budget of 100 ps in run 17. Run 19's figure was not
-       read
-     - none. The insertion delay (332.4 ps at SS in run 17) meets its limit of 350 ps
    * - port registers against their mean arrival
-     - 41.8 ps at SS and 31.7 ps at TT in ``func`` and ``bist`` against 30 ps in run 19
-       (sign-off's port skew, limit 50 ps), at the ``m_axis_tvalid`` flop. 22.6 ps at SS in
-       run 17
-     - the ``m_axis_tvalid`` output leaves that much earlier than the budget assumes. The
+     - 41.8 ps at SS and 31.7 ps at TT in ``func`` and ``bist`` against 30 ps, at the
+       ``m_axis_tvalid`` flop (run 19, sign-off's port skew, whose own limit of 50 ps is met).
+       Run 17: 22.6 ps at SS
+     - ``m_axis_tvalid`` leaves up to 41.8 ps earlier than the budget's reference. The
        models carry each output's own clock-to-output, and sign-off meets setup and hold at
        every port with the budgets
+   * - trunk delay
+     - 135.1 ps at SS against the plan's budget of 100 ps (run 19). Run 17: 134.4 ps
+     - none. The insertion delay (335.6 ps at SS) meets its limit of 350 ps
 
 Setup (+5.3 ps) and hold (+9.8 ps) in every mode and corner, clock slew (51.7 ps at TT), the
-drop and sign-off's skew and port register limits are met in run 19, the layout is clean in
-sign-off's DRC and LVS, and the final netlist is proved equal to the synthesized netlist
-(sign-off's ``equiv``). Run 19's own clock tree
-check (insertion delay, skew with the SRAM clock pins, SRAM offsets) was not read, and in run
-17 it gave an insertion delay of 332.4 ps and a skew of 75.3 ps at SS.
+drop, insertion delay, skew with the SRAM clock pins (76.7 ps at SS against 80 ps, from
+``checks/clock_tree.tcl``) and sign-off's port register limit are met in run 19. The layout
+is clean in sign-off's DRC and LVS, and the final netlist is proved equal to the synthesized
+netlist (sign-off's ``equiv``).

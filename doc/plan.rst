@@ -694,7 +694,8 @@ would halve the resistance, but the kit's width table for these layers allows on
 288 nm and on, and M6.W.3 and M7.W.3 reject 64 nm as an even multiple of the minimum (run 13,
 design review T-3). Each trunk wire of about 96 um then has about 1.1 kohm. Run 17's trunk
 already had this width, since its engineering change narrowed the rule and routed the trunk
-again, and took 134.4 ps at SS extracted. The tree builder's
+again, and took 134.4 ps at SS extracted. Run 19's tree stage built the rule at this
+width itself and its trunk took 135.1 ps. The tree builder's
 repair of long clock nets is turned off, since it would put a weaker buffer into it. In run 07
 it did, about every 60 um, and the trunk took 125 ps extracted. A third BUFx24 halfway (run
 09) cost about 7 ps more than the wire it split, since each stage takes about 30 ps at SS. On
@@ -850,6 +851,9 @@ Run 19 is the first full run with the present stage. Its routed tree still had 8
 over 52 ps at TT, which the engineering change split (see Floorplan, the change's clock
 split), against 35 in run 17. After the change, sign-off read at most 51.7 ps of clock slew
 at TT and a mean clock arrival of 283.3 ps at SS in ``func`` (run 17: 51.9 and 276.5 ps).
+The own clock tree check read an insertion delay of 335.6 ps and a skew of 76.7 ps at SS
+(run 17: 332.4 and 75.3 ps), so the lower skew of run 18's estimate did not carry over to
+the routed tree.
 The port registers of ``func`` lay within 41.8 ps of their mean at SS, against 22.6 ps in run
 17 (sign-off's port skew). The farthest is the ``m_axis_tvalid`` flop, 41.8 ps before the mean.
 
@@ -1732,14 +1736,15 @@ The figures below were measured on the runs named in runs/.
      - +9.8 ps (run 19; +3.9 ps in run 17)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
-     - 332.4 ps in ``func`` and ``bist``, 330.7 ps in ``shift``, trunk 132.7 to 134.4 ps
-       (run 17, extracted)
+     - 335.6 ps in ``func`` and ``bist``, 334.0 ps in ``shift``, trunk 133.4 to 135.1 ps
+       (run 19, extracted); 332.4 ps and 330.7 ps in run 17
    * - skew at SS, SRAM clock pins included
      - ≤ 80 ps
-     - 75.3 ps (run 17)
+     - 76.7 ps (run 19; 75.3 ps in run 17)
    * - SRAM clock pin against the registers that drive its macro
      - ≤ 20 ps
-     - 54.7 ps at SS, 41.4 ps at FF (run 17); missed after three attempts
+     - 60.8 ps at SS, 45.1 ps at FF (run 19); 54.7 ps and 41.4 ps in run 17; missed after
+       three attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
      - 41.8 ps at SS, 31.7 ps at TT, 27.2 ps at FF in ``func`` and ``bist`` (run 19, sign-off's
