@@ -142,24 +142,23 @@ output delay the budget minus it.
      - 207.7
      - 4,207.7
 
-The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 19 to 0.1 ps (run 17: 276.5 and 192.4 ps in ``func``, 275.2 and
-191.3 ps in ``shift``). Counting
-from the mean itself would have given the splitter 24 ps more at SS than sign-off allowed.
-Because the arrivals move by about 90 ps between SS and FF, one number cannot serve both
-corners, so there is one file per mode and corner. Each is read with the Liberty of its
-corner, as a multi-corner analysis pairs one constraint set with one library set, and the
-file names match the models'. The numbers belong to this layout. A new layout needs new
-files, which ``make views`` writes from its database.
+The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 19 to 0.1 ps (run 17:
+276.5 and 192.4 ps in ``func``, 275.2 and 191.3 ps in ``shift``). Counting from the mean
+itself would have given the splitter 24 ps more at SS than sign-off allowed. Because the
+arrivals move by about 90 ps between SS and FF, one number cannot serve both corners, so there
+is one file per mode and corner. Each is read with the Liberty of its corner, as a
+multi-corner analysis pairs one constraint set with one library set, and the file names match
+the models'. The numbers belong to this layout. A new layout needs new files, which ``make
+views`` writes from its database.
 
 Files written from run 17's database were compared with sign-off's own reading of
-``constraints/`` on that database and its extracted parasitics. For ``func`` at SS and ``shift`` at FF, the worst setup
-and hold slack of every port in each direction agreed within 0.001 ps (269 and 303 port
-figures). The worst setup slack was 3.1 ps and 5,205.7 ps, and hold 11.4 ps and 4.6 ps,
-with either file. The other four files were not compared this way, and run 19's files were
-not compared. The views check reads
-every file in a bare ``sta`` session with only the kit's Liberty of its corner and
-``fecamp_hle.v``, and fails if a command fails or warns, a file is sourced, or a path from
-or to a port ends unconstrained.
+``constraints/`` on that database and its extracted parasitics. For ``func`` at SS and
+``shift`` at FF, the worst setup and hold slack of every port in each direction agreed within
+0.001 ps (269 and 303 port figures). The worst setup slack was 3.1 ps and 5,205.7 ps, and hold
+11.4 ps and 4.6 ps, with either file. The other four files were not compared this way, and run
+19's files were not compared. The views check reads every file in a bare ``sta`` session with
+only the kit's Liberty of its corner and ``fecamp_hle.v``, and fails if a command fails or
+warns, a file is sourced, or a path from or to a port ends unconstrained.
 
 Run 19's views were made by ``make views`` from the final files alone, and its manifest gives
 the checksums of the database and the GDS as sign-off read them. It is the first release
@@ -394,12 +393,12 @@ driver of the sign-off constraints on ``clk``.
      - 192.8 to 224.5
 
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
-late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. In
-``func`` at SS, run 19's mean arrival is 6.8 ps later than run 17's (276.5 ps) and its
-latest register 3.2 ps later (332.4 ps). At FF both are within about 1 ps of run 17's. The SRAM clock pins load the tree with the
-capacitance of the typical-only SRAM views, so their arrivals are estimates. Every SRAM clock
-pin sits behind its own clock gate, and the ``shift`` tree differs from the ``func`` tree only
-in the trunk (133.4 ps against 135.1 ps at SS).
+late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. In ``func``
+at SS, run 19's mean arrival is 6.8 ps later than run 17's (276.5 ps) and its latest register
+3.2 ps later (332.4 ps). At FF both are within about 1 ps of run 17's. The SRAM clock pins
+load the tree with the capacitance of the typical-only SRAM views, so their arrivals are
+estimates. Every SRAM clock pin sits behind its own clock gate, and the ``shift`` tree differs
+from the ``func`` tree only in the trunk (133.4 ps against 135.1 ps at SS).
 
 The timing models carry the same tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pin (rise), without the input driver.
@@ -739,12 +738,12 @@ specification's figures.
      - 2.4%
 
 The drop meets its limit on both rails (run 17: 8.65 mV, 1.37% on VDD and 8.57 mV, 1.36% on
-VSS at 73.2 mW; run 07: 8.41% and 8.54% at 101.3 mW, before clock gating and the dense
-grid). The worst points are clock buffers west of the centre, the VDD one between the two
-columns of histogram regfiles as in run 17 (at 90.4, 114.8 um) and the VSS one further south
-(at 86.6, 68.6 um). These are the sign-off drop logs and the cells' voltages of run 19. The maps are ``ir/VDD_drop.png`` and
-``ir/VSS_drop.png``. The block's own drop counts against its share of the chip's budget, and
-the drop of the bumps and package above comes on top.
+VSS at 73.2 mW; run 07: 8.41% and 8.54% at 101.3 mW, before clock gating and the dense grid).
+The worst points are clock buffers west of the centre, the VDD one between the two columns of
+histogram regfiles as in run 17 (at 90.4, 114.8 um) and the VSS one further south (at 86.6,
+68.6 um). These are the sign-off drop logs and the cells' voltages of run 19. The maps are
+``ir/VDD_drop.png`` and ``ir/VSS_drop.png``. The block's own drop counts against its share of
+the chip's budget, and the drop of the bumps and package above comes on top.
 
 Layers and keep-outs
 ====================

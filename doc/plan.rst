@@ -1098,16 +1098,16 @@ with that tree stage, the trunk step found nothing, but the clock split still ac
   inside the specification's 60 ps. The change splits each listed net ahead of its repair: a
   copy of the driver (leaf buffer or register-bank gate, same cell, same inputs) takes the
   half of the sinks beyond the median of the longer side of their bounding box, and each
-  driver moves to the centre of its half. On run 13's routed database this listed 35 nets:
-  14 BUFx16f leaf nets, most of 60 registers (the worst 112.0 ps over 20 x 28 um), and 21
-  ICGx4 nets of 28 to 32 registers. Run 17's change split 35 nets as well. The tree stage's
-  leaves of 30 registers and its ICGx5 copies read no clock net over 52 ps on run 17's
-  placement (run 18, placement parasitics, worst 51.3 ps), but that estimate reads routed
-  slew low. In run 19, with that tree stage, round 1 listed 8 of 915 clock nets over 52 ps
-  at TT. The worst, at 90.3 ps, was ``clknet_leaf_13_core_clk``, a BUFx12f leaf of the
-  gates' tree that drives 14 clock gates and one inverter over 22 x 30 um. The other seven were ICGx5 gate copies of 29 to 32 registers
-  at 52.5 to 58.8 ps, just over the line. After the change, sign-off read at most 51.7 ps of
-  clock slew at TT (run 19).
+  driver moves to the centre of its half. On run 13's routed database this listed 35 nets: 14
+  BUFx16f leaf nets, most of 60 registers (the worst 112.0 ps over 20 x 28 um), and 21 ICGx4
+  nets of 28 to 32 registers. Run 17's change split 35 nets as well. The tree stage's leaves
+  of 30 registers and its ICGx5 copies read no clock net over 52 ps on run 17's placement (run
+  18, placement parasitics, worst 51.3 ps), but that estimate reads routed slew low. In run
+  19, with that tree stage, round 1 listed 8 of 915 clock nets over 52 ps at TT. The worst, at
+  90.3 ps, was ``clknet_leaf_13_core_clk``, a BUFx12f leaf of the gates' tree that drives 14
+  clock gates and one inverter over 22 x 30 um. The other seven were ICGx5 gate copies of 29
+  to 32 registers at 52.5 to 58.8 ps, just over the line. After the change, sign-off read at
+  most 51.7 ps of clock slew at TT (run 19).
 - Trunk rule. The kit's width table for M6 and M7 allows 32, 160, 288, 416 and 544 nm, and
   the deck rejects a width that is an even multiple of 32 nm (M6.W.3, M7.W.3). Up to run 17
   the tree stage gave the trunk 64 nm, which broke M6.W.3 at the halfway trunk buffer's
