@@ -160,8 +160,9 @@ Files written from run 17's database were compared with sign-off's own reading o
 only the kit's Liberty of its corner and ``fecamp_hle.v``, and fails if a command fails or
 warns, a file is sourced, or a path from or to a port ends unconstrained.
 
-Run 19's views were made by ``make views`` from the final files alone, and its manifest gives
-the checksums of the database and the GDS as sign-off read them. It is the first release
+Run 19's views were made by ``make views`` from the final files alone. Its manifest gives the
+checksums of the database and the GDS, and the views check found both to be the ones that
+sign-off read. It is the first release
 whose views hold all four models and the six SDC files. Run 17's views were made from the
 final files as well: the views check found the database and the GDS to be the ones that
 sign-off read, and a second ``make views`` rebuilt nothing. Its manifest is

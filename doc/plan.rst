@@ -1157,7 +1157,7 @@ the changed database, except the session's leakage at SS, which the session read
      - 6.3%
      - 2.3%
      - 2.3%
-     - not read
+     - 2.7%
    * - worst setup / hold in the session (ps)
      - +3.1 / +4.0
      - +3.2 / +4.0
@@ -1727,7 +1727,7 @@ The figures below were measured on the runs named in runs/.
      - 253.206 × 194.940 um, 1.30, 53.0% at the floorplan (run 07)
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
-     - 81,764 (run 19), utilization 54.1% (run 17, own layout check; run 19's not read)
+     - 81,764, utilization 54.2% (run 19); 81,738 and 54.1% in run 17
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
      - +5.3 ps (run 19; +3.1 ps in run 17)
@@ -1751,10 +1751,10 @@ The figures below were measured on the runs named in runs/.
        port skew), missed at SS and TT; 22.6, 25.2 and 27.1 ps in run 17
    * - hold delay cells
      - about 6,000
-     - 7,422, of them 127 at SRAM inputs (0.06 a pin) (run 17)
+     - 7,589, of them 193 at SRAM inputs (0.09 a pin) (run 19); 7,422 and 127 in run 17
    * - SLVT share of cells
      - ≤ 35%
-     - 6.3% (run 17)
+     - 2.7% (run 19, after the leakage recovery); 6.3% in run 17
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
      - 1.36% on VDD, 1.13% on VSS at 70.4 mW (run 19, estimate: typical-only SRAM views)
