@@ -162,15 +162,14 @@ warns, a file is sourced, or a path from or to a port ends unconstrained.
 
 Run 19's views were made by ``make views`` from the final files alone. Its manifest gives the
 checksums of the database and the GDS, and the views check found both to be the ones that
-sign-off read. It is the first release
-whose views hold all four models and the six SDC files. Run 17's views were made from the
-final files as well: the views check found the database and the GDS to be the ones that
-sign-off read, and a second ``make views`` rebuilt nothing. Its manifest is
-``runs/17_views_manifest.txt``. That run's SDC files were copies of
-``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it had models of ``func``
-only, named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run 07's GDS, by contrast,
-was merged again after sign-off by the old views target and differed from the signed-off one
-in its record dates.
+sign-off read. It is the first release whose views hold all four models and the six SDC files.
+Run 17's views were made from the final files as well: the views check found the database and
+the GDS to be the ones that sign-off read, and a second ``make views`` rebuilt nothing. Its
+manifest is ``runs/17_views_manifest.txt``. That run's SDC files were copies of
+``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it had models of ``func`` only,
+named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run 07's GDS, by contrast, was
+merged again after sign-off by the old views target and differed from the signed-off one in
+its record dates.
 
 Outline and pins
 ================
@@ -708,11 +707,11 @@ part rests on those figures and on the typical-only SRAM views.
      - 70.371
      - 73.200
 
-The standard cells take 2.8 mW less in run 19, most of it in the flops and the logic. Run
-19 is the first release run whose engineering change ends with the leakage recovery, which
-places RVT cells off the critical paths, and the standard cells' leakage at SS is 0.880 mW
-(sign-off's power split of run 19). Of the 59.963 mW
-in the macros, 26.163 mW come from the typical-only Liberty views and 33.800 mW from the
+The standard cells take 2.8 mW less in run 19, most of it in the flops and the logic. Run 19
+is the first release run whose engineering change ends with the leakage recovery, which places
+RVT cells off the critical paths, and the standard cells' leakage at SS is 0.880 mW
+(sign-off's power split of run 19, against 1.369 mW in run 17). Of the 59.963 mW in the
+macros, 26.163 mW come from the typical-only Liberty views and 33.800 mW from the
 specification's figures.
 
 .. list-table:: Power-virus drop (run 19, SS, 0.63 V)

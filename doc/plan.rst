@@ -848,14 +848,13 @@ routed slew low.
 Run 17's insertion delay at sign-off was 332.4 ps, 20.6 ps under this estimate of its tree.
 
 Run 19 is the first full run with the present stage. Its routed tree still had 8 clock nets
-over 52 ps at TT, which the engineering change split (see Floorplan, the change's clock
-split), against 35 in run 17. After the change, sign-off read at most 51.7 ps of clock slew
-at TT and a mean clock arrival of 283.3 ps at SS in ``func`` (run 17: 51.9 and 276.5 ps).
-The own clock tree check read an insertion delay of 335.6 ps and a skew of 76.7 ps at SS
-(run 17: 332.4 and 75.3 ps), so the lower skew of run 18's estimate did not carry over to
-the routed tree.
-The port registers of ``func`` lay within 41.8 ps of their mean at SS, against 22.6 ps in run
-17 (sign-off's port skew). The farthest is the ``m_axis_tvalid`` flop, 41.8 ps before the mean.
+over 52 ps at TT, which the engineering change split (see the clock split under Floorplan),
+against 35 in run 17. After the change, sign-off read at most 51.7 ps of clock slew at TT and
+a mean clock arrival of 283.3 ps at SS in ``func`` (run 17: 51.9 and 276.5 ps). The own clock
+tree check read an insertion delay of 335.6 ps and a skew of 76.7 ps at SS (run 17: 332.4 and
+75.3 ps), so the lower skew of run 18's estimate did not carry over to the routed tree. The
+port registers of ``func`` lay within 41.8 ps of their mean at SS, against 22.6 ps in run 17
+(sign-off's port skew). The farthest is the ``m_axis_tvalid`` flop, 41.8 ps before the mean.
 
 Reset
 =====
@@ -1757,7 +1756,8 @@ The figures below were measured on the runs named in runs/.
      - 2.7% (run 19, after the leakage recovery); 6.3% in run 17
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
-     - 1.36% on VDD, 1.13% on VSS at 70.4 mW (run 19, estimate: typical-only SRAM views)
+     - 1.36% on VDD, 1.13% on VSS at 70.4 mW (run 19, estimate: typical-only SRAM views);
+       1.37% and 1.36% at 73.2 mW in run 17
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush
