@@ -10,14 +10,12 @@ one per compression channel. What is seen at the ports, cycle by cycle, is speci
 ``doc/interface.rst``. These notes cover what the top level needs to place, clock, power and
 test the block.
 
-The figures come from run 19, a ``make signoff`` of commit ``65db7fb`` from a clean
-checkout with an empty build folder, which passed sign-off (``SIGNOFF PASS``), and the views
-are that run's. Release 1.0 was run 17 (``runs/17_release.rst``), and its figures are kept
-where a text compares the two runs or names an experiment made on run 17's database. Where
-a figure of the project's own checks was not read from run 19, the table keeps run 17's and
-says so. Own targets that are missed are listed under Open items. Figures that rest on the
-typical-only SRAM views (SRAM timing and power, and the drop that follows from that power)
-are estimates.
+The figures come from run 19 (release 1.1), a ``make signoff`` of commit ``65db7fb`` from a
+clean checkout with an empty build folder, which passed sign-off (``SIGNOFF PASS``), and the
+views are that run's. Release 1.0 was run 17 (``runs/17_release.rst``), and its figures are
+kept where a text compares the two runs or names an experiment made on run 17's database. Own
+targets that are missed are listed under Open items. Figures that rest on the typical-only
+SRAM views (SRAM timing and power, and the drop that follows from that power) are estimates.
 
 Hand-off views
 ==============
