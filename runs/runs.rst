@@ -13,7 +13,7 @@ on the placed database, measured with placement parasitics, and the leakage reco
 final database, timed in the change's own session on its extracted wires. Run 17's power by
 unit and kind and the workload estimates of its ``3_place``, ``4_cts`` and final databases
 (`run 17 power split <17_power_split.rst>`_) are measurements of run 17 and have no row.
-Run 19 is in progress, and its figures will be entered when it ends.
+Run 19 is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +173,12 @@ Run 19 is in progress, and its figures will be entered when it ends.
      - +4.0 (change session)
      - wires unchanged, not routed again
      - as run 17 (every swap keeps its outline)
-   * - 19
-     - ``65db7fb`` from a clean checkout (release 1.1: tree stage, leakage recovery,
-       narrowed register enables, per-mode SDC and shift models)
-     - ``make signoff`` in progress
-     - running
-     - running
-     - running
-     - running
-     - running
+   * - `19 <19_release.rst>`_
+     - ``65db7fb`` from a clean checkout, empty build folder (release 1.1: tree stage,
+       leakage recovery, narrowed register enables, per-mode SDC and shift models)
+     - GDS and the full sign-off run: SIGNOFF PASS
+     - +5.3
+     - 0
+     - +9.8
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,745 (cells 11,676)

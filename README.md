@@ -1,5 +1,7 @@
 # Fecamp-HLE
 
+![Routed layout of release 1.1 (run 19)](runs/19_final.png)
+
 Fecamp-HLE is the four-stream Huffman literal encoder of one Zstandard compression channel.
 It takes literal sections of up to 8 KiB on a 32-bit AXI4-Stream, counts them in four
 histogram lanes, builds a Huffman code limited to 11 bits for each section, and sends a
@@ -7,8 +9,6 @@ Zstandard literals section (header, tree description, jump table and four bitstr
 64-bit AXI4-Stream, or a raw or RLE section where coding does not pay. It is one flat ASAP7
 block at 1.0 GHz with 13 SRAMs, taken from SystemVerilog to GDS through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
-
-![Routed layout of run 17](runs/17_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is
 [doc/interface.rst](doc/interface.rst), and the review findings with their coverage are in
@@ -25,40 +25,72 @@ finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)): `make signoff` from a
-clean checkout of `dc5912a` with an empty build folder (the own checks run inside it), then
-`make views RUN=17`, `make check-views` and `signoff run signoff/fecamp_hle.toml --release`.
-Every figure in the table comes from that run unless the row names another source. Sign-off gives `SIGNOFF PASS`
-(28 checks pass). One own target, the SRAM clock pins against the registers that drive them,
-is missed after three attempts and stands in [signoff/pending](signoff/pending), so release
-1.0 is not fully signed off. Figures that rest on the typical-only SRAM views are estimates.
+Release 1.1 is run 19 ([runs/19_release.rst](runs/19_release.rst)): `make signoff` from a
+clean checkout of `65db7fb` with an empty build folder (the views and the own checks run
+inside it), then `make views` and `signoff run signoff/fecamp_hle.toml --release`. It cuts
+the standard-cell power by 21% against release 1.0 and passes sign-off (`SIGNOFF PASS`, 28
+checks, with this release's power goals). Two own targets are missed and stand in
+[signoff/pending](signoff/pending): the SRAM clock pins against their drivers (missed in
+1.0 as well, and wider now) and the port registers against their mean arrival (met in 1.0,
+missed now). Release 1.1 is therefore not fully signed off against the plan.
 
-| target | specification | measured (run 17) |
-|---|---|---|
-| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps, worst of every mode and corner (sign-off) |
-| hold | 0 ps or more at every corner | +3.9 ps, worst of every mode and corner (sign-off) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over its limit (sign-off's `electrical` items pass); worst clock pin 51.9 ps at TT |
-| `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 (sign-off's bench figure) |
-| full sections that overflow a stream, back to back | at most 2,600 | about 2,482 (simulation of the review case F-2, `dd8fcc1`) |
-| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed (taps, decap and fill left out) |
-| outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 1.30, 54.1% routed |
-| insertion delay | at most 350 ps | 332.4 ps in `func` and `bist`, 330.7 ps in `shift` at SS; 237.5 ps at FF (own check, extracted) |
-| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF |
-| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF (three attempts, see the run record) |
-| port registers against their mean arrival | within 30 ps | 22.6 ps at SS, 25.2 ps at TT, 27.1 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew) |
-| SLVT share | at most 35% of cells | 6.3% |
-| scan | 16 chains within one flop | 15 chains of 820 and one of 821, shifted through on the final netlist |
-| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs |
-| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS at 73.2 mW (estimate) |
-| power | | 73.2 mW in the power-virus run at SS (estimate); run 07: 101.3 mW before clock gating |
-| routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) |
-| gate-level simulation, equivalence | passing | pass; the gate-level simulation plays every bench run on the final netlist from four starts, among them the BIST runs `final/test=bist`, `final/test=bist,...stuck...` (a stuck bit in every macro type) and `final/test=bist_stalls,seed=4`, so memory BIST of all 13 SRAMs passed there |
-| netlist against RTL (`rtl`) | proved | proved: sign-off's `rtl` check passes on the final netlist |
-| clock gating | register banks and SRAM clocks gated, one ICG level | 11,493 of 13,125 registers and 17 of 17 SRAM clock pins behind exactly one ICG (own clock check) |
-| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; coverage and mutants pass (sign-off) |
-| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW for the other 11 runs (own check on the final netlist with run 17's parasitics, SS, estimate) |
+Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)), `make signoff` from a
+clean checkout of `dc5912a`; that commit still builds it. Every figure in the table comes
+from the named run unless the row names another source. Figures that rest on the
+typical-only SRAM views are estimates.
+
+| target | specification | release 1.0 (run 17) | release 1.1 (run 19) |
+|---|---|---|---|
+| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps | +5.3 ps, worst of every mode and corner (sign-off) |
+| hold | 0 ps or more at every corner | +3.9 ps | +9.8 ps, worst of every mode and corner (sign-off) |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over; worst clock pin 51.9 ps at TT | no pin over (sign-off's `electrical`); worst clock pin 51.7 ps at TT |
+| `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 | 2,505 (sign-off's bench figure) |
+| full sections that overflow a stream, back to back | at most 2,600 | about 2,482 (simulation of the review case F-2, `dd8fcc1`) | not measured again |
+| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed | 74,596 at synthesis, 81,764 routed (taps, decap and fill left out) |
+| outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 54.1% routed | the same core, 54.2% routed |
+| insertion delay | at most 350 ps | 332.4 ps at SS, 237.5 ps at FF | 335.6 ps in `func` and `bist`, 334.0 ps in `shift` at SS; 236.9 ps at FF (own check, extracted) |
+| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF | 76.7 ps at SS, 59.1 ps at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF | **60.8 ps** at SS, **45.1 ps** at FF |
+| port registers against their mean arrival | within 30 ps | 22.6, 25.2 and 27.1 ps at SS, TT and FF | **41.8 ps** at SS, **31.7 ps** at TT, 27.2 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew, whose own bar is 50 ps) |
+| SLVT share | at most 35% of cells | 6.3% | 2.7% (LVT 35.6%, RVT 61.7%) |
+| scan | 16 chains within one flop | 15 chains of 820 and one of 821 | 14 chains of 820 and two of 821, shifted through on the final netlist |
+| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs | 7,589, of them 193 at SRAM inputs |
+| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS | 1.36% on VDD, 1.13% on VSS at 70.4 mW (estimate) |
+| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 73.2 mW, standard cells 13.2 mW | 70.4 mW, standard cells 10.4 mW (estimate) |
+| routing, DRC, LVS | clean | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) |
+| gate-level simulation, equivalence | passing | pass | pass; every bench run on the final netlist from four starts, the BIST runs among them |
+| netlist against RTL (`rtl`) | proved | proved | proved (sign-off's `rtl` on the final netlist) |
+| clock gating | register banks and SRAM clocks gated, one ICG level | 11,493 of 13,125 registers, 17 of 17 SRAM pins | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) |
+| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | pass | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) |
+| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW | 10.06 mW against at most 8.75 mW for the other 11 runs (own check on the final netlist with run 19's parasitics, SS, estimate) |
 
 Misses are in bold.
+
+### Power split
+
+Sign-off's instance power of the workload run at SS, split by `make power-split`
+(`power/split.py`; run 17's full split is in [runs/17_power_split.rst](runs/17_power_split.rst)):
+
+| kind (mW) | release 1.0 (run 17) | release 1.1 (run 19) |
+|---|---|---|
+| clock tree | 3.259 | 2.714 |
+| clock gates | 1.317 | 1.358 |
+| flops | 4.464 | 3.019 |
+| logic | 2.863 | 1.983 |
+| data buffers | 1.174 | 1.201 |
+| hold cells | 0.157 | 0.133 |
+| standard cells | 13.233 | 10.408 |
+| of it leakage | 1.369 | 0.880 |
+| sign-off's groups: clock network, sequential, combinational | 4.576, 4.464, 4.193 | 4.072, 3.019, 3.317 |
+| macros (Liberty plus the specification's figures, estimate) | 59.967 | 59.963 |
+
+Three changes made the difference. Register enables were narrowed to the cycles that load
+(the histogram lanes, the builder's merge, windows and output queue, the run sorter, the
+collars' compares, the encode lanes' entries and the description read), so gated flops see
+fewer clock edges: the builder fell from 3.23 to 2.03 mW and the histogram lanes from 1.74
+to 1.15 mW. The tree's buffers are BUFx12f instead of BUFx16f. The engineering change ends
+with a leakage recovery that raises cells off the critical paths to LVT or RVT
+([runs/18_vt_recovery.rst](runs/18_vt_recovery.rst)), and leakage fell by 0.49 mW.
 
 ## Status
 
@@ -66,42 +98,65 @@ The flow runs from RTL to GDS with its own hooks: scan chains stitched after glo
 placement and again along the built tree, a trunk and a tree in which every clock gate is a
 sink, timing repair with the built tree, setup and hold repair at global routing in all three
 modes, routing on M2 to M7 and power on a dense M8 and M9 mesh under a bump array, then an
-engineering change on the routed database before the GDS, in two rounds. `make test` passes
+engineering change on the routed database before the GDS, in two rounds, and a leakage
+recovery that raises cells off the critical paths to a higher threshold. `make test` passes
 in CI.
 
-Release 1.0 (run 17) passes sign-off. Its hand-off views were made from the signed-off
-database and pass the views check, and a second `make views` rebuilt nothing
-([runs/17_views_manifest.txt](runs/17_views_manifest.txt)). The release run
+Release 1.1 (run 19, commit `65db7fb`) passes sign-off with this release's power goals, and
+every figure in this README's table comes from it unless the row says otherwise. Its
+hand-off views, with self-contained constraints of each mode and corner and timing models of
+`func` and `shift`, pass the views check, and a second `make views` rebuilt nothing
+([runs/19_views_manifest.txt](runs/19_views_manifest.txt)). The release run
 (`signoff run --release`) gives `SIGNOFF PASS` with 29 checks passing, the recorded figures
-among them. Sign-off does not judge the project's own SRAM clock-offset row, and that
-target is missed, so release 1.0 is not fully signed off against the plan. Against run 07,
-the first full run, the block now closes setup and hold in every mode, data and clock slew, routing, DRC and LVS, the netlist's match with
-the RTL, the drop, the insertion delay and the skew. Open:
+among them. Sign-off does not judge the project's own rows, and both are missed, so release
+1.1 is not fully signed off against the plan. Closed in this release:
 
-- SRAM clock offset: every gated SRAM clock pin lies up to 54.7 ps from the registers that
-  drive its macro (limit 20 ps). Two attempts at the tree stage missed it, the closer at
-  22.6 ps at SS with placement parasitics. A third, which moved each macro's drivers onto
-  gate copies, was tried, but its script was lost, so its figures are withdrawn. A macro's
-  drivers lie 60 to 100 um apart, so only a placement that groups them, or a register stage
-  beside each macro, can meet it.
-- Engineering-change routing: the router stops with DRT-1231 on `net11642`, a net the change
-  did not touch, in the first round of every run; the retry in a new session
-  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16 and 17.
-- The tree stage still leaves 35 clock nets over 52 ps at TT and the trunk rule's 64 nm
-  width; the engineering change mends both, their causes in the tree stage (clusters of up
-  to 60 registers, the rule's width) are not fixed there.
-- The trunk takes 134.4 ps against its 100 ps budget, since both clock pins enter at the
+- Standard-cell power 10.41 mW against 13.23 mW in release 1.0 (-21%, target -15%), with
+  the macros' power not higher (59.96 mW).
+- The hand-off findings of the release review (design review V-1 to V-8): self-contained
+  constraints, `shift` models, pinned Python packages, views named by the commit, the wire
+  length by layer from sign-off's figures, the lost trial's figures withdrawn, the trunk
+  rule and most of the clock slew fixed in the tree stage, and the router's part in T-1
+  shown.
+
+Open:
+
+- Port registers: `u_formatter.m_axis_tvalid` lies 41.8 ps before the mean clock arrival at
+  SS (31.7 ps at TT) against the plan's 30 ps, behind the output port branch's BUFx24. The
+  new tree stage moved the mean 6.8 ps later and the port branch stayed. Release 1.0 met it
+  (22.6 ps). A trial of two threshold swaps on run 19's database, the branch buffer to
+  RVT and one early leaf to LVT, read 29.6 ps at SS
+  ([runs/19_port_branch_trial.rst](runs/19_port_branch_trial.rst)); it has not run in a full
+  run, and its 0.4 ps margin leaves no room for a rebuilt tree.
+- SRAM clock offset: every gated SRAM clock pin lies up to 60.8 ps from the registers that
+  drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
+  missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
+  each macro's drivers onto gate copies, was tried, but its script was lost, so its figures
+  are withdrawn. A macro's drivers lie 60 to 100 um apart, so only a placement that groups
+  them, or a register stage beside each macro, can meet it.
+- Clock slew at the tree stage: the engineering change still splits 8 clock nets over
+  52 ps at TT (35 in release 1.0), gate copies of 29 to 32 registers on an ICGx5 and one
+  leaf that drives 14 clock gates (design review T-5).
+- Engineering-change routing: the router stops with DRT-1231 in round 1 of every run, on a
+  pin whose access points all lie outside the box of the router worker that takes it in
+  (T-1; `u_builder.u_merge.stage_keys[311]` in run 19). The retry in a new session
+  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17 and 19.
+- The project's check session reads hold 12 to 14 ps more pessimistic than sign-off on run
+  17 (design review V-9); hold is judged by sign-off's figures.
+- The trunk takes 135.1 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
-- Hold delay cells: 7,422 against about 6,000 (run 07: 9,593).
-- The design is about 75,500 synthesized cells against the plan's first estimate of 50,000
+- Hold delay cells: 7,589 against about 6,000 (run 07: 9,593).
+- The design is about 74,600 synthesized cells against the plan's first estimate of 50,000
   (the limit is 100,000); the table builder takes about half (run 08).
 - The input paths that steer the `s_axis_` and `m_axis_` handshakes have two to six logic
   levels where the plan asks for one or two. `s_axis_tready` and `m_axis_tvalid` leave their
   flops through one inverter. The plan (section Sizes and margins) gives the reason and
   run 07's slack at SS, at least 94.7 ps on these paths.
-- Six mutants survive, within the bars, and one is set aside by sign-off without proof (an
-  empty raw section's formatter segment). Each survivor is argued below to change nothing at
-  the ports that the bench can reach. This is reasoning, and none of it was proved.
+- Five mutants survive in run 19, within the bars, and one is set aside by sign-off without
+  proof (an empty raw section's formatter segment). Each survivor is argued below to change nothing at
+  the ports that the bench can reach. This is reasoning, and none of it was proved. Run 17's
+  sixth survivor, a lost reset of one `split_finish` copy, is proved equivalent by sign-off in
+  run 19.
   - The merger's `block_swap[5]` compare also swaps keys that differ only in bit 0. Such keys
     hold the same count and the two literals of one even pair, so they sit next to each other
     in one run and can meet only at unit 7 (the resident's last key against the new block's
@@ -112,9 +167,6 @@ the RTL, the drop, the insertion delay and the skew. Open:
   - With `pair_request` held high in the encoder phase, the description reloads the same
     weight pair in every stage of a step. The pair index changes only when a step ends, and
     the code lengths are not written while the description runs.
-  - A lost reset of one `split_finish` copy leaves the flop loading `finish_next`. Reset
-    clears `word_valid` at its first edge, so `finish_next` is 0 from the second edge on and
-    the copy is 0 when reset ends, as long as reset lasts two cycles or more.
   - With the final choice's first step lost, `compressed_size` keeps its power-up value. From
     an all-ones or all-zeros start the compare reduces to the threshold plus three or four
     bytes, which the build-time check already keeps below the raw size. Only a mid-range
@@ -188,6 +240,8 @@ the `openroad` and `sta` binaries.
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, Liberty of `func` (which serves `bist`) and `shift` at the slow and fast corners, netlist, SPEF, self-contained SDC of each mode and corner, drop maps; `RUN=NN` names the run, which is otherwise the commit |
 | `make power-sources` | writes the bump feed points `signoff/power_sources.toml` from the floorplan |
 | `make ir-estimate` | the drop estimate of both rails on the final database, with `IR_PDN=flow/pdn.tcl` on its grid rebuilt |
+| `make power-split` | the standard-cell power of a sign-off run's workload by unit and kind (`power/split.py`) |
+| `make power-estimate STAGE=4_cts` | the workload power of a stage's database before routing, from a gate-level simulation and placement parasitics, with the same split |
 | `make ir-estimate-placed` | the same estimate and its drop maps on the placed database, at the placed power |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan flops and clock gates (test enable, one level, every SRAM clock pin gated) of the placed design |
@@ -201,12 +255,13 @@ content of the RTL, the constraints or the flow scripts changes.
 | folder | contents |
 |---|---|
 | `rtl/` | one module per file; `rtl/models/` holds the simulation models of the four SRAM types |
-| `tb/` | the self-checking top-level testbench (12 runs) |
+| `tb/` | the self-checking top-level testbench (12 runs); it and `tests/cases/` are locked with the specification's limits |
 | `model/` | the bit-exact reference model, its test and the case generator |
 | `tests/cases/` | generated inputs and expected outputs of the bench, and the bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func`, `shift` and `bist` |
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan swap and stitching, clock tree, placement checks |
 | `views/` | the scripts that write the hand-off views |
+| `power/` | the power split and the workload estimate before routing |
 | `checks/` | the project's own checks and their bad-input generators |
 | `signoff/` | sign-off configuration, the specification's locked limits, the bump feed points and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures and the sign-off figures |
