@@ -10,12 +10,13 @@ one per compression channel. What is seen at the ports, cycle by cycle, is speci
 ``doc/interface.rst``. These notes cover what the top level needs to place, clock, power and
 test the block.
 
-The figures come from run 19 (release 1.1), a ``make signoff`` of commit ``65db7fb`` from a
-clean checkout with an empty build folder, which passed sign-off (``SIGNOFF PASS``), and the
-views are that run's. Release 1.0 was run 17 (``runs/17_release.rst``), and its figures are
-kept where a text compares the two runs or names an experiment made on run 17's database. Own
-targets that are missed are listed under Open items. Figures that rest on the typical-only
-SRAM views (SRAM timing and power, and the drop that follows from that power) are estimates.
+The figures come from run 19 (release 1.1, ``runs/19_release.rst``), a ``make signoff`` of
+commit ``65db7fb`` from a clean checkout with an empty build folder, which passed sign-off
+(``SIGNOFF PASS``), and the views are that run's. Release 1.0 was run 17
+(``runs/17_release.rst``), and its figures are kept where a text compares the two runs or
+names an experiment made on run 17's database. Own targets that are missed are listed under
+Open items. Figures that rest on the typical-only SRAM views (SRAM timing and power, and the
+drop that follows from that power) are estimates.
 
 Hand-off views
 ==============
@@ -158,16 +159,16 @@ Files written from run 17's database were compared with sign-off's own reading o
 only the kit's Liberty of its corner and ``fecamp_hle.v``, and fails if a command fails or
 warns, a file is sourced, or a path from or to a port ends unconstrained.
 
-Run 19's views were made by ``make views`` from the final files alone. Its manifest gives the
-checksums of the database and the GDS, and the views check found both to be the ones that
-sign-off read. It is the first release whose views hold all four models and the six SDC files.
-Run 17's views were made from the final files as well: the views check found the database and
-the GDS to be the ones that sign-off read, and a second ``make views`` rebuilt nothing. Its
-manifest is ``runs/17_views_manifest.txt``. That run's SDC files were copies of
-``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it had models of ``func`` only,
-named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run 07's GDS, by contrast, was
-merged again after sign-off by the old views target and differed from the signed-off one in
-its record dates.
+Run 19's views were made by ``make views`` from the final files alone. Its manifest
+(``runs/19_views_manifest.txt``) gives the checksums of the database and the GDS, and the
+views check found both to be the ones that sign-off read. It is the first release whose views
+hold all four models and the six SDC files. Run 17's views were made from the final files as
+well: the views check found the database and the GDS to be the ones that sign-off read, and a
+second ``make views`` rebuilt nothing. Its manifest is ``runs/17_views_manifest.txt``. That
+run's SDC files were copies of ``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it
+had models of ``func`` only, named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run
+07's GDS, by contrast, was merged again after sign-off by the old views target and differed
+from the signed-off one in its record dates.
 
 Outline and pins
 ================
@@ -762,8 +763,8 @@ ended 2 um short of the north edge), so the top level needs no keep-out beyond t
 Open items
 ==========
 
-Run 19 passes sign-off. Two own targets and the trunk's budget are missed, and the first
-stands in ``signoff/pending``.
+Run 19 passes sign-off. Two own targets and the trunk's budget are missed, and both targets
+stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
