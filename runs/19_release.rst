@@ -284,4 +284,7 @@ Not run or open
 - The port-register spread and the SRAM offset, above, are open in ``signoff/pending``.
 - The change still split 8 clock nets at TT (T-5 in the design review): gate copies of 29
   to 32 registers on an ICGx5 and a BUFx12f leaf that drives 14 clock gates.
-- ``make bad-inputs`` was not run on run 19's results.
+- ``make bad-inputs`` ran only its views group on run 19's results (``ONLY=views``), which
+  caught all six of its bad inputs, among them a delivered SDC that sources a file the
+  hand-off lacks (``FAIL view sdc/func_slow.sdc: sdc sources ...common.sdc``) and one with
+  an input delay removed. The other groups were not run on run 19.
