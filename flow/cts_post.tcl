@@ -376,6 +376,148 @@ foreach {interface prefix} {input s_axis_* output m_axis_*} {
   utl::report "Clock: $interface port registers, [llength $ungated] ungated on clock_port_$interface*, [dict size $gates] gates on one net"
 }
 estimate_parasitics -placement
+
+# Port register drivers
+# The port budgets count from the mean register arrival, and the plan holds
+# every port register within 30 ps of it. The port branch buffers are built
+# at BUFx24 SLVT, which in run 19 put the output interface's registers 41.8 ps
+# before the mean at SS, and an ordinary leaf holding port registers was 31 ps
+# early. Each clock driver of a port register (a port branch buffer, a leaf
+# buffer or a gate) more than port_window from the mean here takes the
+# candidate that brings its port registers closest to the mean: its own cell
+# in SLVT or LVT (same size), each with no delay in front or a BUFx2 in SLVT
+# or LVT. A candidate must leave every sink of the driver no later than the
+# latest sink, and its worst sink slew no higher than nine in ten of the
+# register clock pins' or a fifth over its own. A swap leaves the parasitics
+# of the cell's nets out of date, so each changed candidate is estimated
+# again.
+set port_window 15.0
+lassign [clock_sink_arrivals] - - ::port_vt_latest
+set ::sink_pins [dict create]
+set sum 0.0
+set count 0
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  dict set ::sink_pins [$inst getName] $pin
+  if {[dict exists $::sink_arrivals [$inst getName]]} {
+    set sum [expr {$sum + [dict get $::sink_arrivals [$inst getName]]}]
+    incr count
+  }
+  set pin_slew [get_property $pin slew_max]
+  if {$pin_slew ne ""} {
+    lappend slews $pin_slew
+  }
+}
+if {$count == 0 || [llength $slews] == 0} {
+  utl::error FLW 37 "no register clock arrival or slew for the port register drivers"
+}
+set ::register_mean [expr {$sum / $count}]
+set slews [lsort -real $slews]
+set slew_cap [lindex $slews [expr {int(0.9 * [llength $slews])}]]
+set port_drivers [dict create]
+foreach name $port_clocks {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL"} {
+    dict lappend port_drivers [[$driver getInst] getName] $name
+  }
+}
+
+# Worst port offset from the mean, latest sink and worst sink slew of a driver
+set ::parasitics_stale 0
+proc driver_figures {driver ports} {
+  if {$::parasitics_stale} {
+    estimate_parasitics -placement
+    set ::parasitics_stale 0
+  }
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach name $ports {
+    set arrival [rising_clock_arrival [dict get $::sink_pins $name]]
+    if {$arrival ne "" && abs($arrival - $::register_mean) > abs($worst)} {
+      set worst [expr {$arrival - $::register_mean}]
+    }
+  }
+  set latest 0.0
+  set slew 0.0
+  set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || ![dict exists $::sink_pins $name]} continue
+    set pin [dict get $::sink_pins $name]
+    set arrival [rising_clock_arrival $pin]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew ne "" && $pin_slew > $slew} {
+      set slew $pin_slew
+    }
+  }
+  return [list $worst $latest $slew]
+}
+
+set swapped 0
+set delayed 0
+dict for {name ports} $port_drivers {
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^((?:BUF|ICG)x[0-9a-z]+)_ASAP7_75t_(SL|L)$} $master - size vt]} continue
+  lassign [driver_figures $driver $ports] worst latest slew
+  if {abs($worst) <= $port_window} continue
+  # Candidates: {driver threshold, delay threshold or none}
+  set best [list $vt none $worst]
+  set input [branch_input $driver]
+  set feed [$input getNet]
+  set delay_buffer ""
+  foreach delay_vt {none SL L} {
+    if {$delay_vt ne "none"} {
+      if {$delay_buffer eq ""} {
+        set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_port_delay_$delayed]
+        set delay_net [odb::dbNet_create $block clock_port_delay_$delayed]
+        [$delay_buffer findITerm A] connect $feed
+        [$delay_buffer findITerm Y] connect $delay_net
+        $input disconnect
+        $input connect $delay_net
+        $delay_buffer setLocation {*}[$driver getLocation]
+        $delay_buffer setPlacementStatus PLACED
+      }
+      $delay_buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$delay_vt]
+    }
+    foreach driver_vt {SL L} {
+      $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$driver_vt]
+      set ::parasitics_stale 1
+      lassign [driver_figures $driver $ports] other_worst other_latest other_slew
+      if {abs($other_worst) < abs([lindex $best 2]) && $other_latest <= $::port_vt_latest
+          && ($other_slew <= $slew_cap || $other_slew <= 1.2 * $slew)} {
+        set best [list $driver_vt $delay_vt $other_worst]
+      }
+    }
+  }
+  lassign $best best_vt best_delay best_worst
+  $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$best_vt]
+  set ::parasitics_stale 1
+  if {$best_delay eq "none"} {
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delay_net
+    set ::parasitics_stale 1
+  } else {
+    $delay_buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$best_delay]
+    incr delayed
+  }
+  if {$best_vt ne $vt} {
+    incr swapped
+  }
+  utl::report [format "Clock: %s from %s to %s_%s, delay %s, %d port registers at worst %.1f ps from the mean, then %.1f" \
+    $name $master $size $best_vt $best_delay [llength $ports] $worst $best_worst]
+}
+estimate_parasitics -placement
+utl::report [format "Clock: %d port register drivers to another threshold voltage, %d behind a delay buffer; register mean %.1f ps, slew cap %.1f ps" \
+  $swapped $delayed $::register_mean $slew_cap]
 lassign [clock_sink_arrivals] ::clock_median earliest latest ::clock_branches
 set port_arrivals {}
 foreach name $port_clocks {
