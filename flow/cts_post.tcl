@@ -388,7 +388,9 @@ estimate_parasitics -placement
 # in SLVT or LVT (same size), each with no delay in front or a BUFx2 in SLVT
 # or LVT. A candidate must leave every sink of the driver no later than the
 # latest sink, and its worst sink slew no higher than nine in ten of the
-# register clock pins' or a fifth over its own. A swap leaves the parasitics
+# register clock pins' or a fifth over its own. A delay buffer and its net
+# take different names, since a netlist cannot hold a cell and a wire of one
+# name (run 20). A swap leaves the parasitics
 # of the cell's nets out of date, so each changed candidate is estimated
 # again.
 set port_window 15.0
@@ -475,7 +477,7 @@ dict for {name ports} $port_drivers {
   foreach delay_vt {none SL L} {
     if {$delay_vt ne "none"} {
       if {$delay_buffer eq ""} {
-        set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_port_delay_$delayed]
+        set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_port_delay_buffer_$delayed]
         set delay_net [odb::dbNet_create $block clock_port_delay_$delayed]
         [$delay_buffer findITerm A] connect $feed
         [$delay_buffer findITerm Y] connect $delay_net
@@ -542,3 +544,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_clock_min_period
+
+# Names, before the database is written
+source $::env(PROJECT_DIR)/flow/name_check.tcl
