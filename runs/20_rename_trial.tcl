@@ -1,5 +1,6 @@
 # Trial that the flow does not run: run 20's final database with the three
-# port delay buffers renamed apart from their nets (ODB in, OUT written;
+# port delay buffers renamed apart from their nets (ODB in, OUT written, and
+# the same renaming from NETLIST to NETLIST_OUT if both are set;
 # openroad -no_init -threads 1 -exit runs/20_rename_trial.tcl)
 #
 # Run 20's tree stage named each delay buffer in front of a port register
@@ -27,3 +28,18 @@ foreach net [$block getNets] {
 }
 puts "renamed $renamed delay buffers"
 write_db $::env(OUT)
+
+# The flow's netlist of the same database, with the same instances renamed
+if {[info exists ::env(NETLIST)] && [info exists ::env(NETLIST_OUT)]} {
+  set in [open $::env(NETLIST)]
+  set text [read $in]
+  close $in
+  set count [regsub -all -line {^(\s*BUFx2_ASAP7_75t_S?L\s+)clock_port_delay_([0-9]+)(\s*\()} $text {\1clock_port_delay_buffer_\2\3} text]
+  if {$count != $renamed} {
+    error "$count instances renamed in $::env(NETLIST), against $renamed in the database"
+  }
+  set out [open $::env(NETLIST_OUT) w]
+  puts -nonewline $out $text
+  close $out
+  puts "renamed $count instances in the netlist"
+}
