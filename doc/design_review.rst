@@ -614,7 +614,8 @@ Review of release 1.0
 The release review worked through release 1.0 (run 17) twice: its hand-off as the top-level
 owner receives it (V-1 to V-4), and its documents, records and open items against the
 repository and run 17's own reports (V-5 to V-8). V-9 was found later, while run 18 measured
-the leakage recovery on run 17's database. The figures are from run 17's database unless a
+the leakage recovery on run 17's database. V-10 and V-11 were found in release 1.1 (run 19)
+and in run 20, which tried the fix of V-10. The figures are from run 17's database unless a
 row names another run.
 
 .. list-table::
@@ -737,3 +738,26 @@ row names another run.
        ``checks/bist_paths.tcl`` time in the same session and may carry the same gap.
      - run 18's leakage recovery record (each mode and corner in the check session against
        sign-off on run 17)
+   * - V-10
+     - Release 1.1 (run 19) put the port registers of ``func`` up to 41.8 ps from their mean
+       clock arrival at SS against the plan's 30 ps, which release 1.0 met (22.6 ps). The
+       earliest were the output interface's five registers on the port branch's BUFx24
+       SLVT, which the tree stage builds at a fixed cell while its new leaves moved the mean
+       6.8 ps later.
+     - medium
+     - fixed in the tree stage; not yet in a clean-checkout sign-off
+     - The tree stage gives each clock driver of a port register (port branch buffer, leaf
+       or gate) more than 15 ps from the mean the cell, SLVT or LVT, with or without a BUFx2
+       in front, that brings its port registers nearest the mean.
+     - run 20 (renamed copy, sign-off): 28.7, 24.4 and 23.1 ps at SS, TT and FF in
+       ``func`` and ``bist``; ``runs/20_port_drivers.rst``
+   * - V-11
+     - Run 20's tree stage named each new delay buffer like its net. The written netlist
+       then held a cell and a wire of one name, and sign-off's netlist checks stopped on
+       it, with no parasitics read for the three nets.
+     - high
+     - fixed in the tree stage; not yet through the flow
+     - The buffers are ``clock_port_delay_buffer_N``, and ``flow/name_check.tcl`` stops the
+       tree stage on any net named like an instance.
+     - ``flow/name_check.tcl`` fails on run 20's ``4_cts.odb`` (FLW-0038, 3 nets) and
+       passes on run 19's

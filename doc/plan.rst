@@ -856,6 +856,13 @@ tree check read an insertion delay of 335.6 ps and a skew of 76.7 ps at SS (run 
 port registers of ``func`` lay within 41.8 ps of their mean at SS, against 22.6 ps in run 17
 (sign-off's port skew). The farthest is the ``m_axis_tvalid`` flop, 41.8 ps before the mean.
 
+The stage now ends its port work by timing each clock driver of a port register (the port
+branch buffer, a leaf or a gate) that lies more than 15 ps from the mean register arrival,
+and gives it its own cell in SLVT or LVT, with no delay or a BUFx2 in front, whichever
+brings its port registers nearest the mean. In run 20 the port registers of ``func`` and
+``bist`` lay within 28.7, 24.4 and 23.1 ps of their mean at SS, TT and FF (sign-off of a
+copy of the final database with three delay buffers renamed, ``runs/20_port_drivers.rst``).
+
 Reset
 =====
 
@@ -1747,7 +1754,8 @@ The figures below were measured on the runs named in runs/.
    * - port registers against their mean arrival
      - ≤ 30 ps
      - 41.8 ps at SS, 31.7 ps at TT, 27.2 ps at FF in ``func`` and ``bist`` (run 19, sign-off's
-       port skew), missed at SS and TT; 22.6, 25.2 and 27.1 ps in run 17
+       port skew), missed at SS and TT; 22.6, 25.2 and 27.1 ps in run 17; 28.7, 24.4 and
+       23.1 ps in run 20 (renamed copy, not a release)
    * - hold delay cells
      - about 6,000
      - 7,589, of them 193 at SRAM inputs (0.09 a pin) (run 19); 7,422 and 127 in run 17

@@ -121,13 +121,18 @@ among them. Sign-off does not judge the project's own rows, and both are missed,
 
 Open:
 
-- Port registers: `u_formatter.m_axis_tvalid` lies 41.8 ps before the mean clock arrival at
-  SS (31.7 ps at TT) against the plan's 30 ps, behind the output port branch's BUFx24. The
-  new tree stage moved the mean 6.8 ps later and the port branch stayed. Release 1.0 met it
-  (22.6 ps). A trial of two threshold swaps on run 19's database, the branch buffer to
-  RVT and one early leaf to LVT, read 29.6 ps at SS
-  ([runs/19_port_branch_trial.rst](runs/19_port_branch_trial.rst)); it has not run in a full
-  run, and its 0.4 ps margin leaves no room for a rebuilt tree.
+- Port registers: in release 1.1, `u_formatter.m_axis_tvalid` lies 41.8 ps before the mean
+  clock arrival at SS (31.7 ps at TT) against the plan's 30 ps, behind the output port
+  branch's BUFx24. The new tree stage moved the mean 6.8 ps later and the port branch stayed.
+  Release 1.0 met it (22.6 ps). The tree stage now gives each clock driver of a port
+  register the threshold and delay that bring its registers nearest the mean (design review
+  V-10). Run 20, a clean-checkout `make signoff` of `3adde7f` with that step, read 28.7,
+  24.4 and 23.1 ps at SS, TT and FF, but its own sign-off stopped on three delay buffers
+  named like their nets (V-11). Those figures come from sign-off of a copy of run 20's final
+  database with the three buffers renamed, which passed (`SIGNOFF PASS`, 29 checks); see
+  [runs/20_port_drivers.rst](runs/20_port_drivers.rst). The naming is fixed in `449c74e`,
+  which has not run through the flow, so release 1.1 keeps the miss until a clean run signs
+  the fix off.
 - SRAM clock offset: every gated SRAM clock pin lies up to 60.8 ps from the registers that
   drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
   missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
