@@ -53,10 +53,16 @@ proc timer_view {lib out_dir} {
   return $copy
 }
 
-# Design, mode and parasitics
+# Design, parasitics and mode
 # The port budgets in the SDC follow the built tree, so clock_tree_built is
 # set before it is read. Parasitics come from the corner's SPEF, or are
 # estimated from placement when ESTIMATE_PARASITICS is 1 (development only).
+# They are read before the SDC, as sign-off reads them: the SDC's
+# at_mean_arrival picks the register nearest the mean arrival as the port
+# budgets' reference pin, and with the SDC read first it picked that register
+# from timing without wires. On run 17 the reference then lay 11.7 ps earlier
+# and hold from scan_in[15] read -7.8 ps at FF in func, where sign-off reads
+# +3.9 ps (design review V-9).
 proc load_session {corner sdc_files out_dir} {
   set_thread_count 2
   suppress_message STA 1212
@@ -72,6 +78,25 @@ proc load_session {corner sdc_files out_dir} {
     read_liberty [timer_view $lib $out_dir]
   }
   read_db $odb
+
+  set spef [check_env SPEF_[string toupper $corner]]
+  if {$spef ne ""} {
+    if {![file readable $spef]} {
+      error "parasitics $spef not found (SPEF_[string toupper $corner])"
+    }
+    # Sign-off's SPEF may use '|' as divider, since the flat names hold slashes.
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+    set source "SPEF $spef"
+  } elseif {[check_env ESTIMATE_PARASITICS 0]} {
+    source [check_env FLOW_HOME /opt/orfs/flow]/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set source "estimated from placement"
+  } else {
+    error "no parasitics for the $corner corner: set SPEF_[string toupper $corner] (or ESTIMATE_PARASITICS=1)"
+  }
 
   set ::clock_tree_built 1
   set here [pwd]
@@ -89,29 +114,13 @@ proc load_session {corner sdc_files out_dir} {
     }
   }
 
-  set spef [check_env SPEF_[string toupper $corner]]
   if {$spef ne ""} {
-    if {![file readable $spef]} {
-      error "parasitics $spef not found (SPEF_[string toupper $corner])"
-    }
-    # Sign-off's SPEF may use '|' as divider, since the flat names hold slashes.
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
-
     set missing [unannotated_nets]
     if {[llength $missing]} {
       error "[llength $missing] loaded nets have no parasitics in $spef (first [lindex $missing 0])"
     }
-    return "SPEF $spef"
   }
-  if {[check_env ESTIMATE_PARASITICS 0]} {
-    source [check_env FLOW_HOME /opt/orfs/flow]/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    return "estimated from placement"
-  }
-  error "no parasitics for the $corner corner: set SPEF_[string toupper $corner] (or ESTIMATE_PARASITICS=1)"
+  return $source
 }
 
 # Drivers of loaded nets that the SPEF left without parasitics, as a SPEF

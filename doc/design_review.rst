@@ -731,13 +731,20 @@ row names another run.
        ``u_builder.ring[6]`` at SS, ``u_lit_buf1.u_collar.group_mismatch[14]`` at FF) the
        data arrives 11.8 to 13.7 ps earlier in the check session.
      - medium
-     - open
-     - The cause has not been found. Without the RVT Liberty the session gives the same
-       -7.8 ps at FF, so the gap lies in the session and not in the threshold swaps. Until it
-       is found, hold is judged by sign-off's figures. ``checks/clock_tree.tcl`` and
-       ``checks/bist_paths.tcl`` time in the same session and may carry the same gap.
-     - run 18's leakage recovery record (each mode and corner in the check session against
-       sign-off on run 17)
+     - fixed
+     - The session read the SDC before the SPEF, and sign-off reads the SPEF first. The
+       SDC's ``at_mean_arrival`` picks the register nearest the mean clock arrival as the
+       reference pin of every port budget, and without wires the session picked an earlier
+       one: on run 17 at FF, ``u_builder.u_describe.prepared_bits[0]`` at 165.1 ps against
+       sign-off's ``u_builder.out_words[195]`` at 176.8 ps, so the scan inputs' data came
+       11.7 ps earlier. Only paths from ports carried the gap, the worst of them from
+       ``scan_in``. ``checks/timing_session.tcl`` now reads the parasitics before the SDC.
+       The threshold swaps and the RVT Liberty play no part (run 18).
+     - ``runs/21_session_order.tcl`` on run 17's sign-off database and parasitics, ``func``:
+       with the old session -1.28 ps at SS and -7.82 ps at FF, with the new one +11.41 and
+       +3.90 ps, sign-off's figures. TT was not run again, since the session loads SS and FF
+       only. ``checks/clock_tree.tcl``, ``checks/bist_paths.tcl`` and
+       ``checks/placed_power.tcl`` load the same session
    * - V-10
      - Release 1.1 (run 19) put the port registers of ``func`` up to 41.8 ps from their mean
        clock arrival at SS against the plan's 30 ps, which release 1.0 met (22.6 ps). The

@@ -146,8 +146,11 @@ Open:
   pin whose access points all lie outside the box of the router worker that takes it in
   (T-1; `u_builder.u_merge.stage_keys[311]` in run 19). The retry in a new session
   (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17 and 19.
-- The project's check session reads hold 12 to 14 ps more pessimistic than sign-off on run
-  17 (design review V-9); hold is judged by sign-off's figures.
+- The project's check session read hold 12 to 14 ps more pessimistic than sign-off on run
+  17 (design review V-9): it read the SDC before the parasitics, so the port budgets counted
+  from a reference register chosen without wires. It now reads them in sign-off's order and
+  gives sign-off's hold on run 17 (+11.41 ps at SS, +3.90 ps at FF in `func`,
+  `runs/21_session_order.tcl`).
 - The trunk takes 135.1 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
 - Hold delay cells: 7,589 against about 6,000 (run 07: 9,593).
