@@ -508,7 +508,10 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        databases that each round of run 17's change routed, and round 2 routed in one attempt.
        Run 19 (new netlist and tree): the first attempt of round 1 stopped in its second pass
        with DRT-1231 on ``u_builder.u_merge.stage_keys[311]$_DFFE_PP_/SI``; the retry in a
-       new session routed to 0 violations, and round 2 routed in one attempt
+       new session routed to 0 violations, and round 2 routed in one attempt. Runs 20 and 21
+       (the same netlist and tree): the first attempt stopped on
+       ``gen_encode[3].u_lane.g_piece[6].piece[17]$_DFF_P_/SE`` (``net11910``), and the retry
+       routed to 0 violations; the position of that pin was not scanned
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
@@ -573,7 +576,8 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        attempt (own session). Run 18 (the tree stage alone, placement parasitics, an
        estimate that reads routed slew low): no clock net over 52 ps at TT, worst 51.3 ps.
        Run 19 (routed): the change split 8 nets, against 35 in run 17, and sign-off's
-       ``clocks`` passes with 51.7 ps at TT
+       ``clocks`` passes with 51.7 ps at TT. Run 21: the same 8 nets split, and
+       ``clocks`` passes with 51.3 ps at TT
    * - T-6
      - The change's repair read the extracted parasitics of the split clock nets, their
        parents and the copied gates' scan-enable nets by name, that is of their old pins, and
@@ -752,19 +756,22 @@ row names another run.
        SLVT, which the tree stage builds at a fixed cell while its new leaves moved the mean
        6.8 ps later.
      - medium
-     - fixed in the tree stage; not yet in a clean-checkout sign-off
+     - fixed
      - The tree stage gives each clock driver of a port register (port branch buffer, leaf
        or gate) more than 15 ps from the mean the cell, SLVT or LVT, with or without a BUFx2
        in front, that brings its port registers nearest the mean.
-     - run 20 (renamed copy, sign-off): 28.7, 24.4 and 23.1 ps at SS, TT and FF in
-       ``func`` and ``bist``; ``runs/20_port_drivers.rst``
+     - run 21, release 1.1 (clean checkout, sign-off's port skew): 28.7, 24.4 and 23.1 ps at
+       SS, TT and FF in ``func`` and ``bist``, earliest ``u_formatter.busy``, whose leaf lay
+       inside the 15 ps window on placement parasitics (``runs/21_release.rst``); run 20's
+       renamed copy gave the same figures
    * - V-11
      - Run 20's tree stage named each new delay buffer like its net. The written netlist
        then held a cell and a wire of one name, and sign-off's netlist checks stopped on
        it, with no parasitics read for the three nets.
      - high
-     - fixed in the tree stage; not yet through the flow
+     - fixed
      - The buffers are ``clock_port_delay_buffer_N``, and ``flow/name_check.tcl`` stops the
        tree stage on any net named like an instance.
      - ``flow/name_check.tcl`` fails on run 20's ``4_cts.odb`` (FLW-0038, 3 nets) and
-       passes on run 19's
+       passes on run 19's. Run 21: the tree stage passed it, sign-off's netlist checks passed,
+       and the change's sessions read the three delay nets' parasitics without ``STA-1652``

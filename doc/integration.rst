@@ -10,10 +10,14 @@ one per compression channel. What is seen at the ports, cycle by cycle, is speci
 ``doc/interface.rst``. These notes cover what the top level needs to place, clock, power and
 test the block.
 
-The figures come from run 19 (release 1.1, ``runs/19_release.rst``), a ``make signoff`` of
-commit ``65db7fb`` from a clean checkout with an empty build folder, which passed sign-off
-(``SIGNOFF PASS``), and the views are that run's. Release 1.0 was run 17
-(``runs/17_release.rst``), and its figures are kept where a text compares the two runs or
+The figures come from run 21 (release 1.1, ``runs/21_release.rst``), a ``make signoff`` from
+a clean checkout of commit ``083cc03`` with an empty build folder, brought forward during
+placement to commit ``bf56dfe``, which changes no input of the flow and leaves unchanged the
+procedure of ``checks/timing_session.tcl`` that the engineering change uses. The run passed
+sign-off (``SIGNOFF PASS``, 28 checks, and 29 in the release run), and the views are that run's, named by its commit
+(``commit bf56dfe``). Release 1.1 was first made by run 19 (``runs/19_release.rst``, commit
+``65db7fb``), and its figures are named where the text compares the two runs. Release 1.0 was
+run 17 (``runs/17_release.rst``), and its figures are kept where a text compares the runs or
 names an experiment made on run 17's database. Own targets that are missed are listed under
 Open items. Figures that rest on the typical-only SRAM views (SRAM timing and power, and the
 drop that follows from that power) are estimates.
@@ -106,7 +110,7 @@ delay from that register's late arrival for ``-max`` and its early arrival for `
 derates included. An input delay therefore becomes the budget plus that arrival, and an
 output delay the budget minus it.
 
-.. list-table:: Clock arrivals behind the numbers (run 19, ps)
+.. list-table:: Clock arrivals behind the numbers (run 21, ps)
    :header-rows: 1
    :widths: 16 10 18 18 18 20
 
@@ -118,32 +122,32 @@ output delay the budget minus it.
      - ``s_axis`` input, ``-max``
    * - ``func``, ``bist``
      - SS
-     - 283.3
-     - 259.0
-     - 307.5
-     - 707.5
+     - 281.6
+     - 257.1
+     - 306.2
+     - 706.2
    * - ``func``, ``bist``
      - FF
-     - 193.4
-     - 177.6
-     - 209.2
-     - 609.2
+     - 191.6
+     - 175.8
+     - 207.3
+     - 607.3
    * - ``shift``
      - SS
-     - 282.0
-     - 258.1
-     - 305.9
-     - 4,305.9
+     - 280.4
+     - 256.1
+     - 304.6
+     - 4,304.6
    * - ``shift``
      - FF
-     - 192.3
-     - 176.8
-     - 207.7
-     - 4,207.7
+     - 190.4
+     - 175.1
+     - 205.8
+     - 4,205.8
 
-The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 19 to 0.1 ps (run 17:
+The mean arrivals equal sign-off's ``clock_arrival_*`` figures of run 21 to 0.1 ps (run 17:
 276.5 and 192.4 ps in ``func``, 275.2 and 191.3 ps in ``shift``). Counting from the mean
-itself would have given the splitter 24 ps more at SS than sign-off allowed. Because the
+itself would have given the splitter about 25 ps more at SS than sign-off allowed. Because the
 arrivals move by about 90 ps between SS and FF, one number cannot serve both corners, so there
 is one file per mode and corner. Each is read with the Liberty of its corner, as a
 multi-corner analysis pairs one constraint set with one library set, and the file names match
@@ -154,17 +158,18 @@ Files written from run 17's database were compared with sign-off's own reading o
 ``constraints/`` on that database and its extracted parasitics. For ``func`` at SS and
 ``shift`` at FF, the worst setup and hold slack of every port in each direction agreed within
 0.001 ps (269 and 303 port figures). The worst setup slack was 3.1 ps and 5,205.7 ps, and hold
-11.4 ps and 4.6 ps, with either file. The other four files were not compared this way, and run
-19's files were not compared. The views check reads every file in a bare ``sta`` session with
-only the kit's Liberty of its corner and ``fecamp_hle.v``, and fails if a command fails or
-warns, a file is sourced, or a path from or to a port ends unconstrained.
+11.4 ps and 4.6 ps, with either file. The other four files were not compared this way, and the
+files of runs 19 and 21 were not compared. The views check reads every file in a bare ``sta``
+session with only the kit's Liberty of its corner and ``fecamp_hle.v``, and fails if a command
+fails or warns, a file is sourced, or a path from or to a port ends unconstrained.
 
-Run 19's views were made by ``make views`` from the final files alone. Its manifest
-(``runs/19_views_manifest.txt``) gives the checksums of the database and the GDS, and the
-views check found both to be the ones that sign-off read. It is the first release whose views
-hold all four models and the six SDC files. Run 17's views were made from the final files as
-well: the views check found the database and the GDS to be the ones that sign-off read, and a
-second ``make views`` rebuilt nothing. Its manifest is ``runs/17_views_manifest.txt``. That
+Run 21's views were made by ``make views`` from the final files alone. Its manifest
+(``runs/21_views_manifest.txt``) gives the checksums of the database and the GDS, and the
+views check found both to be the ones that sign-off read. Run 19
+(``runs/19_views_manifest.txt``) was the first release run whose views held all four models
+and the six SDC files. Run 17's views were made from the final files as well: the views check
+found the database and the GDS to be the ones that sign-off read, and a second ``make views``
+rebuilt nothing. Its manifest is ``runs/17_views_manifest.txt``. That
 run's SDC files were copies of ``constraints/``, which source ``/opt/signoff/sdc.tcl``, and it
 had models of ``func`` only, named ``fecamp_hle_slow.lib`` and ``fecamp_hle_fast.lib``. Run
 07's GDS, by contrast, was merged again after sign-off by the old views target and differed
@@ -183,10 +188,12 @@ Pins are placed by the flow, so they can move from one run to the next. Against 
 of the 155 pin bits moved in run 19, all on the same side and layer. The east band shrank from
 88.236 to 107.628 um to 89.676 to 103.404 um, with every ``m_axis`` bit in a new place,
 ``bist_done`` and ``bist_fail`` moved about 15 um east and ``test_mode`` 0.576 um west. The
-clock, reset and scan pins and the whole west band stayed where they were. A top level
-planned on run 17's pins must take the new positions from run 19's ``fecamp_hle.pins.csv``.
+clock, reset and scan pins and the whole west band stayed where they were. Run 21's
+``fecamp_hle.pins.csv`` is identical to run 19's, so none of the 155 pin bits moved between
+the two. A top level planned on run 17's pins must take the new positions from run 21's
+``fecamp_hle.pins.csv``.
 
-.. list-table:: Pins (run 19, ``fecamp_hle.pins.csv``; x for the south edge, y for the west and east edges, um)
+.. list-table:: Pins (run 21, ``fecamp_hle.pins.csv``; x for the south edge, y for the west and east edges, um)
    :header-rows: 1
    :widths: 24 7 6 8 7 20 28
 
@@ -344,14 +351,14 @@ Clock
 engine's clock spine ends. They meet in ``hle_clock_mux`` next to the pins, and ``test_mode``
 = 1 selects ``scan_clk``. A trunk on M6 and M7 takes the mux output to the centre of the block,
 and a balanced tree with one clock-gate level spreads from there to 13,126 registers and 17
-SRAM clock pins (run 19).
+SRAM clock pins (run 21).
 
 The spine must treat the block as one sink whose insertion delay is the mean arrival at its
 registers. The port budgets count from that arrival, so the splitter and the assembler must be
 clocked at it too. The table gives the figures with extracted parasitics, with the input
 driver of the sign-off constraints on ``clk``.
 
-.. list-table:: Insertion delay from the clock pin (ps, run 19)
+.. list-table:: Insertion delay from the clock pin (ps, run 21)
    :header-rows: 1
    :widths: 16 10 20 27 27
 
@@ -359,45 +366,47 @@ driver of the sign-off constraints on ``clk``.
      - Corner
      - Mean arrival (sign-off)
      - Registers, late, earliest to latest
-     - SRAM clock pins, late
+     - SRAM clock pins, late (estimate)
    * - ``func``, ``bist``
      - SS
-     - 283.3
-     - 258.9 to 335.6
-     - 297.3 to 331.5
+     - 281.6
+     - 263.9 to 330.7
+     - 297.9 to 329.4
    * - ``func``, ``bist``
      - TT
-     - 223.9
+     - 222.2
      - not measured
      - not measured
    * - ``func``, ``bist``
      - FF
-     - 193.4
-     - 177.8 to 236.9
-     - 194.3 to 225.9
+     - 191.6
+     - 177.1 to 230.1
+     - 194.1 to 222.6
    * - ``shift``
      - SS
-     - 282.0
-     - 257.3 to 334.0
-     - 295.7 to 329.9
+     - 280.4
+     - 262.2 to 329.1
+     - 296.3 to 327.8
    * - ``shift``
      - TT
-     - 222.8
+     - 221.1
      - not measured
      - not measured
    * - ``shift``
      - FF
-     - 192.3
-     - 176.4 to 235.5
-     - 192.8 to 224.5
+     - 190.4
+     - 175.7 to 228.7
+     - 192.7 to 221.2
 
 The mean arrivals are sign-off's ``clock_arrival_*`` figures (midway between the early and
 late arrival, derates included). The ranges come from ``checks/clock_tree.tcl``. In ``func``
-at SS, run 19's mean arrival is 6.8 ps later than run 17's (276.5 ps) and its latest register
-3.2 ps later (332.4 ps). At FF both are within about 1 ps of run 17's. The SRAM clock pins
-load the tree with the capacitance of the typical-only SRAM views, so their arrivals are
-estimates. Every SRAM clock pin sits behind its own clock gate, and the ``shift`` tree differs
-from the ``func`` tree only in the trunk (133.4 ps against 135.1 ps at SS).
+at SS, run 21's mean arrival is 5.1 ps later than run 17's (276.5 ps) and its latest register
+1.7 ps earlier (332.4 ps). At FF the mean is 0.9 ps and the latest register 7.4 ps earlier
+than in run 17 (192.4 and 237.5 ps). Against run 19, the mean arrival at SS is 1.6 ps earlier
+and the latest register 4.9 ps earlier (283.3 and 335.6 ps). The SRAM clock pins load the tree
+with the capacitance of the typical-only SRAM views, so their arrivals are estimates. Every
+SRAM clock pin sits behind its own clock gate, and the ``shift`` tree differs from the
+``func`` tree only in the trunk (133.5 ps against 135.1 ps at SS).
 
 The timing models carry the same tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pin (rise), without the input driver.
@@ -408,32 +417,32 @@ The timing models carry the same tree as the ``min_clock_tree_path`` and
 
    * - Model
      - Pin
-     - Min, run 19
-     - Max, run 19
+     - Min, run 21
+     - Max, run 21
      - Min, run 17
      - Max, run 17
    * - ``fecamp_hle_func_slow.lib``
      - ``clk``
-     - 232.7
-     - 316.3
+     - 235.5
+     - 311.7
      - 229.4
      - 313.2
    * - ``fecamp_hle_func_fast.lib``
      - ``clk``
-     - 160.1
-     - 224.0
+     - 159.6
+     - 217.5
      - 159.4
      - 224.5
    * - ``fecamp_hle_shift_slow.lib``
      - ``scan_clk``
-     - 231.8
-     - 314.6
+     - 234.6
+     - 310.0
      - no model
      - no model
    * - ``fecamp_hle_shift_fast.lib``
      - ``scan_clk``
-     - 159.4
-     - 222.6
+     - 158.9
+     - 216.1
      - no model
      - no model
 
@@ -509,9 +518,9 @@ tests the 13 SRAMs with March C- and a final element that writes zeros, then sen
 beat on ``m_axis`` with ``m_axis_tuser`` = 1 (bits 12:0 a fail flag for each memory, bit 13
 their OR). ``bist_done`` rises and ``bist_fail`` takes bit 13 in the cycle the status beat is
 first offered. Both were cleared when the start packet was taken and hold until the next
-start or a reset. In run 19 the bench's BIST runs (``+test=bist``, the run with a stuck bit
+start or a reset. In run 21 the bench's BIST runs (``+test=bist``, the run with a stuck bit
 in each macro type, and ``+test=bist_stalls``) passed on the final netlist from all four
-starts (sign-off's ``gatesim``), as they did in run 17.
+starts (sign-off's ``gatesim``), as they did in runs 17 and 19.
 
 For scan, ``test_mode`` = 1 switches every register to ``scan_clk``. While ``test_mode`` is 0
 the scan outputs are held at 0, so a top level that does not use scan ties ``test_mode`` and
@@ -531,12 +540,13 @@ reset synchronizer and the two asynchronously cleared port flops are off the cha
 
 ASAP7's scan flop (``SDFHx1``) has only a QN output, so every flop inverts the data it shifts.
 A chain of an odd number of flops gives out the complement of what went in, and one of an even
-number gives it out true. A pattern shifted through all 16 chains of run 19's final netlist
+number gives it out true. A pattern shifted through all 16 chains of run 21's final netlist
 came out after exactly the number of flops traced in each, with the polarity below (13,122
-flops in all, one more than in run 17, where only chain 15 had 821 flops). The scan pins
-are where they were in run 17.
+flops in all, as in run 19 and one more than in run 17, where only chain 15 had 821 flops).
+The lengths and polarities are those of run 19, and the scan pins are where they were in
+runs 17 and 19.
 
-.. list-table:: Scan chains (run 19, ``checks/scan_flush.py`` on the final netlist)
+.. list-table:: Scan chains (run 21, ``checks/scan_flush.py`` on the final netlist)
    :header-rows: 1
    :widths: 12 14 26 24 24
 
@@ -685,35 +695,36 @@ part rests on those figures and on the typical-only SRAM views.
    :widths: 52 24 24
 
    * - Group (sign-off's ``*_power_mw``)
-     - Run 19
+     - Run 21
      - Run 17
    * - clock tree and clock gates
-     - 4.072
+     - 4.059
      - 4.576
    * - sequential (flops)
-     - 3.019
+     - 3.020
      - 4.464
    * - combinational
-     - 3.317
+     - 3.307
      - 4.193
    * - standard cells, the three above
-     - 10.408
+     - 10.386
      - 13.233
    * - macros (Liberty and the specification's figures)
      - 59.963
      - 59.967
    * - total
-     - 70.371
+     - 70.349
      - 73.200
 
-The standard cells take 2.8 mW less in run 19, most of it in the flops and the logic. Run 19
-is the first release run whose engineering change ends with the leakage recovery, which places
-RVT cells off the critical paths, and the standard cells' leakage at SS is 0.880 mW
-(sign-off's power split of run 19, against 1.369 mW in run 17). Of the 59.963 mW in the
-macros, 26.163 mW come from the typical-only Liberty views and 33.800 mW from the
-specification's figures.
+The standard cells take 2.8 mW less in run 21 than in run 17, most of it in the flops and the
+logic, and 0.022 mW less than in run 19 (10.408 mW). Run 19 was the first release run whose
+engineering change ends with the leakage recovery, which places RVT cells off the critical
+paths. The standard cells' leakage at SS is 0.877 mW in run 21 (``power/split.py`` on
+sign-off's instance power), against 0.880 mW in run 19 and 1.369 mW in run 17. Of the
+59.963 mW in the macros, 26.163 mW come from the typical-only Liberty views and 33.800 mW from
+the specification's figures (run 21).
 
-.. list-table:: Power-virus drop (run 19, SS, 0.63 V)
+.. list-table:: Power-virus drop (run 21, SS, 0.63 V, estimate)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -721,7 +732,7 @@ specification's figures.
      - VDD
      - VSS
    * - power, of which SRAMs
-     - 70.4 mW, 60.0 mW
+     - 70.3 mW, 60.0 mW
      - the same
    * - rail current (power over supply)
      - 111.7 mA
@@ -730,27 +741,28 @@ specification's figures.
      - 2.1 mA
      - 2.0 mA
    * - worst static drop
-     - 8.55 mV (1.36%) at ``clkbuf_2_1_0_core_clk``
-     - 7.11 mV (1.13%) at ``clkbuf_leaf_2_core_clk``
+     - 8.57 mV (1.36%) at ``clkbuf_2_1_0_core_clk``
+     - 7.03 mV (1.12%) at ``clkbuf_leaf_2_core_clk``
    * - limit (3% at 1.25 times the power)
      - 2.4%
      - 2.4%
 
-The drop meets its limit on both rails (run 17: 8.65 mV, 1.37% on VDD and 8.57 mV, 1.36% on
-VSS at 73.2 mW; run 07: 8.41% and 8.54% at 101.3 mW, before clock gating and the dense grid).
-The worst points are clock buffers west of the centre, the VDD one between the two columns of
+The drop meets its limit on both rails (run 19: 8.55 mV, 1.36% on VDD and 7.11 mV, 1.13% on
+VSS at 70.4 mW; run 17: 8.65 mV, 1.37% and 8.57 mV, 1.36% at 73.2 mW; run 07: 8.41% and
+8.54% at 101.3 mW, before clock gating and the dense grid). The worst points are the same two
+clock buffers west of the centre as in run 19, the VDD one between the two columns of
 histogram regfiles as in run 17 (at 90.4, 114.8 um) and the VSS one further south (at 86.6,
-68.6 um). These are the sign-off drop logs and the cells' voltages of run 19. The maps are
+68.6 um). These are the sign-off drop logs and the cells' voltages of run 21. The maps are
 ``ir/VDD_drop.png`` and ``ir/VSS_drop.png``. The block's own drop counts against its share of
 the chip's budget, and the drop of the bumps and package above comes on top.
 
 Layers and keep-outs
 ====================
 
-Signals use M2 to M7. On run 19's final database sign-off measured 114 mm of M2, 193 mm of
-M3, 143 mm of M4, 101 mm of M5, 69 mm of M6 and 23 mm of M7, 643 mm in all, and none on M1,
-M8 or M9 (its ``wire_length_M*_um`` figures). Run 17 had 636 mm in all, about 7 mm less on M6,
-2 mm less on M7 and 3 mm more on M5. The power grid uses M1 and
+Signals use M2 to M7. On run 21's final database sign-off measured 114 mm of M2, 194 mm of
+M3, 144 mm of M4, 100 mm of M5, 67 mm of M6 and 23 mm of M7, 643 mm in all, and none on M1,
+M8 or M9 (its ``wire_length_M*_um`` figures). Run 17 had 636 mm in all, about 6 mm less on M6,
+3 mm less on M3, 2 mm less on M7 and 4 mm more on M5. The power grid uses M1 and
 M2 rails, straps on M5, M6 and M7, and the bump straps on M8 and M9. The SRAMs block M1 to M4. Signal pins are on M4
 (west and east edges) and M5 (south edge).
 
@@ -763,8 +775,8 @@ ended 2 um short of the north edge), so the top level needs no keep-out beyond t
 Open items
 ==========
 
-Run 19 passes sign-off. Two own targets and the trunk's budget are missed, and both targets
-stand in ``signoff/pending``.
+Run 21 passes sign-off. One own target and the trunk's budget are missed, and the target
+stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -774,24 +786,27 @@ stand in ``signoff/pending``.
      - Figure
      - What it means at the top level
    * - SRAM clock pins against the registers that drive them
-     - up to 60.8 ps at SS (``u_lit_buf0``) and 45.1 ps at FF against 20 ps, all 17 pins
-       over at SS and 15 at FF (run 19). Run 17: 54.7 ps and 41.4 ps, 15 and 10 pins over
-       (three attempts, see ``runs/17_release.rst``)
+     - up to 59.0 ps at SS and 41.2 ps at FF against 20 ps (``u_hist3`` write clock at
+       both), all 17 pins over at SS and 13 at FF (run 21, ``checks/clock_tree.tcl``,
+       estimates). Run 19: 60.8 and 45.1 ps, 17 and 15 pins over. Run 17: 54.7 ps and
+       41.4 ps, 15 and 10 pins over (three attempts, see ``runs/17_release.rst``)
      - none at the pins. Setup and hold at the SRAM inputs are met in sign-off with this
        offset
-   * - port registers against their mean arrival
-     - 41.8 ps at SS and 31.7 ps at TT in ``func`` and ``bist`` against 30 ps, at the
-       ``m_axis_tvalid`` flop (run 19, sign-off's port skew, whose own limit of 50 ps is met).
-       Run 17: 22.6 ps at SS
-     - ``m_axis_tvalid`` leaves up to 41.8 ps earlier than the budget's reference. The
-       models carry each output's own clock-to-output, and sign-off meets setup and hold at
-       every port with the budgets
    * - trunk delay
-     - 135.1 ps at SS against the plan's budget of 100 ps (run 19). Run 17: 134.4 ps
-     - none. The insertion delay (335.6 ps at SS) meets its limit of 350 ps
+     - 135.1 ps at SS against the plan's budget of 100 ps (run 21, ``checks/clock_tree.tcl``).
+       Run 19: 135.1 ps. Run 17: 134.4 ps
+     - none. The insertion delay (330.7 ps at SS) meets its limit of 350 ps
 
-Setup (+5.3 ps) and hold (+9.8 ps) in every mode and corner, clock slew (51.7 ps at TT), the
-drop, insertion delay, skew with the SRAM clock pins (76.7 ps at SS against 80 ps, from
-``checks/clock_tree.tcl``) and sign-off's port register limit are met in run 19. The layout
+The port registers now meet the plan's 30 ps. In ``func`` and ``bist`` sign-off's port skew
+reads 28.7, 24.4 and 23.1 ps at SS, TT and FF in run 21, with ``u_formatter.busy`` the
+earliest (252.9 ps at SS against a mean of 281.6 ps). Run 19 read 41.8, 31.7 and 27.2 ps at
+the ``m_axis_tvalid`` flop, and run 17 22.6 ps at SS. Sign-off's own limit of 50 ps is met as
+well. The plan sets its 30 ps for ``func`` and ``bist``. In ``shift`` sign-off counts 13,124
+port registers and reads 36.4 ps at SS against its own limit of 500 ps, and this is the
+figure that its ``port_skew_ns`` reports.
+
+Setup (+2.6 ps) and hold (+9.8 ps) in every mode and corner, clock slew (51.3 ps at TT), the
+drop, insertion delay, skew with the SRAM clock pins (66.9 ps at SS against 80 ps, from
+``checks/clock_tree.tcl``) and the port register limits are met in run 21. The layout
 is clean in sign-off's DRC and LVS, and the final netlist is proved equal to the synthesized
 netlist (sign-off's ``equiv``).

@@ -862,6 +862,11 @@ and gives it its own cell in SLVT or LVT, with no delay or a BUFx2 in front, whi
 brings its port registers nearest the mean. In run 20 the port registers of ``func`` and
 ``bist`` lay within 28.7, 24.4 and 23.1 ps of their mean at SS, TT and FF (sign-off of a
 copy of the final database with three delay buffers renamed, ``runs/20_port_drivers.rst``).
+Run 21, release 1.1 from a clean checkout with the buffers named apart from their nets, gave
+the same figures; the earliest register is ``u_formatter.busy``, 28.7 ps before the mean at
+SS, on a leaf that lay inside the 15 ps window on placement parasitics. The own clock tree
+check read an insertion delay of 330.7 ps and a skew of 66.9 ps at SS in that run
+(``runs/21_release.rst``).
 
 Reset
 =====
@@ -1724,7 +1729,7 @@ The figures below were measured on the runs named in runs/.
      - 1,020 to 1,028 (the builder's own bench)
    * - synthesized cells
      - about 81,000
-     - 74,596 with clock gating (run 19; 75,494 in run 17); 80,518 at the frozen RTL (run 07)
+     - 74,596 with clock gating (runs 19 and 21; 75,494 in run 17); 80,518 at the frozen RTL (run 07)
    * - cell area at the floorplan, scan flops counted
      - about 11,100 um²
      - 11,088.5 um² (run 07)
@@ -1733,39 +1738,41 @@ The figures below were measured on the runs named in runs/.
      - 253.206 × 194.940 um, 1.30, 53.0% at the floorplan (run 07)
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
-     - 81,764, utilization 54.2% (run 19); 81,738 and 54.1% in run 17
+     - 81,714, utilization 54.2% (run 21, release 1.1); 81,764 in run 19; 81,738 and 54.1% in
+       run 17
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
-     - +5.3 ps (run 19; +3.1 ps in run 17)
+     - +2.6 ps (run 21; +5.3 ps in run 19, +3.1 ps in run 17)
    * - worst hold slack, every mode and corner (sign-off)
      - ≥ 0
-     - +9.8 ps (run 19; +3.9 ps in run 17)
+     - +9.8 ps (runs 21 and 19; +3.9 ps in run 17)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
-     - 335.6 ps in ``func`` and ``bist``, 334.0 ps in ``shift``, trunk 133.4 to 135.1 ps
-       (run 19, extracted); 332.4 ps and 330.7 ps in run 17
+     - 330.7 ps in ``func`` and ``bist``, 329.1 ps in ``shift``, trunk 133.5 to 135.1 ps
+       (run 21, extracted); 335.6 ps and 334.0 ps in run 19; 332.4 ps and 330.7 ps in run 17
    * - skew at SS, SRAM clock pins included
      - ≤ 80 ps
-     - 76.7 ps (run 19; 75.3 ps in run 17)
+     - 66.9 ps (run 21; 76.7 ps in run 19, 75.3 ps in run 17)
    * - SRAM clock pin against the registers that drive its macro
      - ≤ 20 ps
-     - 60.8 ps at SS, 45.1 ps at FF (run 19); 54.7 ps and 41.4 ps in run 17; missed after
-       three attempts
+     - 59.0 ps at SS, 41.2 ps at FF (run 21); 60.8 ps and 45.1 ps in run 19; 54.7 ps and
+       41.4 ps in run 17; missed after three attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
-     - 41.8 ps at SS, 31.7 ps at TT, 27.2 ps at FF in ``func`` and ``bist`` (run 19, sign-off's
-       port skew), missed at SS and TT; 22.6, 25.2 and 27.1 ps in run 17; 28.7, 24.4 and
-       23.1 ps in run 20 (renamed copy, not a release)
+     - 28.7 ps at SS, 24.4 ps at TT, 23.1 ps at FF in ``func`` and ``bist`` (run 21, sign-off's
+       port skew); 41.8, 31.7 and 27.2 ps in run 19, missed at SS and TT; 22.6, 25.2 and
+       27.1 ps in run 17
    * - hold delay cells
      - about 6,000
-     - 7,589, of them 193 at SRAM inputs (0.09 a pin) (run 19); 7,422 and 127 in run 17
+     - 7,526, of them 200 at SRAM inputs (0.10 a pin) (run 21); 7,589 and 193 in run 19;
+       7,422 and 127 in run 17
    * - SLVT share of cells
      - ≤ 35%
-     - 2.7% (run 19, after the leakage recovery); 6.3% in run 17
+     - 2.7% (runs 21 and 19, after the leakage recovery); 6.3% in run 17
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
-     - 1.36% on VDD, 1.13% on VSS at 70.4 mW (run 19, estimate: typical-only SRAM views);
-       1.37% and 1.36% at 73.2 mW in run 17
+     - 1.36% on VDD, 1.12% on VSS at 70.3 mW (run 21, estimate: typical-only SRAM views);
+       1.36% and 1.13% at 70.4 mW in run 19; 1.37% and 1.36% at 73.2 mW in run 17
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush

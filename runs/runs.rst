@@ -13,9 +13,10 @@ on the placed database, measured with placement parasitics, and the leakage reco
 final database, timed in the change's own session on its extracted wires. Run 17's power by
 unit and kind and the workload estimates of its ``3_place``, ``4_cts`` and final databases
 (`run 17 power split <17_power_split.rst>`_) are measurements of run 17 and have no row.
-Run 19 is release 1.1. Run 20 is no release: its figures come from sign-off of a copy of its
-final database with three delay buffers renamed, since its own sign-off stopped on their
-names.
+Run 19 was the first release 1.1, which missed the port registers. Run 20 is no release: its
+figures come from sign-off of a copy of its final database with three delay buffers renamed,
+since its own sign-off stopped on their names. Run 21 is release 1.1, with the port registers
+met.
 
 .. list-table::
    :header-rows: 1
@@ -193,4 +194,14 @@ names.
      - 0
      - +9.8
      - router 0 violations; sign-off's routing, DRC and LVS pass on the copy
+     - 26,739 (cells 11,670)
+   * - `21 <21_release.rst>`_
+     - ``083cc03`` from a clean checkout, empty build folder, moved during placement to
+       ``bf56dfe`` (no flow input changed; release 1.1 with the tree stage's port register
+       drivers)
+     - GDS, the full sign-off run and the release run: SIGNOFF PASS
+     - +2.6
+     - 0
+     - +9.8
+     - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,739 (cells 11,670)

@@ -1,6 +1,6 @@
 # Fecamp-HLE
 
-![Routed layout of release 1.1 (run 19)](runs/19_final.png)
+![Routed layout of release 1.1 (run 21)](runs/21_final.png)
 
 Fecamp-HLE is the four-stream Huffman literal encoder of one Zstandard compression channel.
 It takes literal sections of up to 8 KiB on a 32-bit AXI4-Stream, counts them in four
@@ -25,44 +25,46 @@ finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Release 1.1 is run 19 ([runs/19_release.rst](runs/19_release.rst)): `make signoff` from a
-clean checkout of `65db7fb` with an empty build folder (the views and the own checks run
-inside it), then `make views` and `signoff run signoff/fecamp_hle.toml --release`. It cuts
-the standard-cell power by 21% against release 1.0 and passes sign-off (`SIGNOFF PASS`, 28
-checks, with this release's power goals). Two own targets are missed and stand in
-[signoff/pending](signoff/pending): the SRAM clock pins against their drivers (missed in
-1.0 as well, and wider now) and the port registers against their mean arrival (met in 1.0,
-missed now). Release 1.1 is therefore not fully signed off against the plan.
+Release 1.1 is run 21 ([runs/21_release.rst](runs/21_release.rst)): `make signoff` from a
+clean checkout with an empty build folder (the views and the own checks run inside it), then
+`signoff run signoff/fecamp_hle.toml --release`. The checkout was `083cc03`, moved during
+placement to `bf56dfe`, which changes no flow input up to the routed database (the record
+gives the detail), so the run and its views are named by `bf56dfe`. It cuts the
+standard-cell power by 21.5% against release 1.0 and passes sign-off (`SIGNOFF PASS`, 28
+checks with this release's power goals; 29 in the release run). One own target is missed
+and stands in [signoff/pending](signoff/pending): the SRAM clock pins against their drivers,
+missed in 1.0 as well. Release 1.1 is therefore not fully signed off against the plan.
 
 Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)), `make signoff` from a
-clean checkout of `dc5912a`; that commit still builds it. Every figure in the table comes
-from the named run unless the row names another source. Figures that rest on the
-typical-only SRAM views are estimates.
+clean checkout of `dc5912a`; that commit still builds it. Run 19 (`65db7fb`,
+[runs/19_release.rst](runs/19_release.rst)) was the first release 1.1 and missed the port
+registers, which run 21 meets. Every figure in the table comes from the named run unless the
+row names another source. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | specification | release 1.0 (run 17) | release 1.1 (run 19) |
+| target | specification | release 1.0 (run 17) | release 1.1 (run 21) |
 |---|---|---|---|
-| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps | +5.3 ps, worst of every mode and corner (sign-off) |
+| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps | +2.6 ps, worst of every mode and corner (sign-off) |
 | hold | 0 ps or more at every corner | +3.9 ps | +9.8 ps, worst of every mode and corner (sign-off) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over; worst clock pin 51.9 ps at TT | no pin over (sign-off's `electrical`); worst clock pin 51.7 ps at TT |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over; worst clock pin 51.9 ps at TT | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT |
 | `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 | 2,505 (sign-off's bench figure) |
 | full sections that overflow a stream, back to back | at most 2,600 | about 2,482 (simulation of the review case F-2, `dd8fcc1`) | not measured again |
-| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed | 74,596 at synthesis, 81,764 routed (taps, decap and fill left out) |
+| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) |
 | outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 54.1% routed | the same core, 54.2% routed |
-| insertion delay | at most 350 ps | 332.4 ps at SS, 237.5 ps at FF | 335.6 ps in `func` and `bist`, 334.0 ps in `shift` at SS; 236.9 ps at FF (own check, extracted) |
-| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF | 76.7 ps at SS, 59.1 ps at FF |
-| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF | **60.8 ps** at SS, **45.1 ps** at FF |
-| port registers against their mean arrival | within 30 ps | 22.6, 25.2 and 27.1 ps at SS, TT and FF | **41.8 ps** at SS, **31.7 ps** at TT, 27.2 ps at FF in `func` and `bist`, 255 registers (sign-off's port skew, whose own bar is 50 ps) |
-| SLVT share | at most 35% of cells | 6.3% | 2.7% (LVT 35.6%, RVT 61.7%) |
+| insertion delay | at most 350 ps | 332.4 ps at SS, 237.5 ps at FF | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) |
+| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF | 66.9 ps at SS, 53.0 ps at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF | **59.0 ps** at SS, **41.2 ps** at FF |
+| port registers against their mean arrival | within 30 ps | 22.6, 25.2 and 27.1 ps at SS, TT and FF | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) |
+| SLVT share | at most 35% of cells | 6.3% | 2.7% (LVT 35.5%, RVT 61.8%) |
 | scan | 16 chains within one flop | 15 chains of 820 and one of 821 | 14 chains of 820 and two of 821, shifted through on the final netlist |
-| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs | 7,589, of them 193 at SRAM inputs |
-| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS | 1.36% on VDD, 1.13% on VSS at 70.4 mW (estimate) |
-| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 73.2 mW, standard cells 13.2 mW | 70.4 mW, standard cells 10.4 mW (estimate) |
+| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs | 7,526, of them 200 at SRAM inputs |
+| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) |
+| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 73.2 mW, standard cells 13.2 mW | 70.3 mW, standard cells 10.4 mW (estimate) |
 | routing, DRC, LVS | clean | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) |
 | gate-level simulation, equivalence | passing | pass | pass; every bench run on the final netlist from four starts, the BIST runs among them |
 | netlist against RTL (`rtl`) | proved | proved | proved (sign-off's `rtl` on the final netlist) |
 | clock gating | register banks and SRAM clocks gated, one ICG level | 11,493 of 13,125 registers, 17 of 17 SRAM pins | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) |
 | bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | pass | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) |
-| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW | 10.06 mW against at most 8.75 mW for the other 11 runs (own check on the final netlist with run 19's parasitics, SS, estimate) |
+| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) |
 
 Misses are in bold.
 
@@ -71,23 +73,23 @@ Misses are in bold.
 Sign-off's instance power of the workload run at SS, split by `make power-split`
 (`power/split.py`; run 17's full split is in [runs/17_power_split.rst](runs/17_power_split.rst)):
 
-| kind (mW) | release 1.0 (run 17) | release 1.1 (run 19) |
+| kind (mW) | release 1.0 (run 17) | release 1.1 (run 21) |
 |---|---|---|
-| clock tree | 3.259 | 2.714 |
-| clock gates | 1.317 | 1.358 |
-| flops | 4.464 | 3.019 |
-| logic | 2.863 | 1.983 |
-| data buffers | 1.174 | 1.201 |
-| hold cells | 0.157 | 0.133 |
-| standard cells | 13.233 | 10.408 |
-| of it leakage | 1.369 | 0.880 |
-| sign-off's groups: clock network, sequential, combinational | 4.576, 4.464, 4.193 | 4.072, 3.019, 3.317 |
+| clock tree | 3.259 | 2.701 |
+| clock gates | 1.317 | 1.359 |
+| flops | 4.464 | 3.020 |
+| logic | 2.863 | 1.979 |
+| data buffers | 1.174 | 1.199 |
+| hold cells | 0.157 | 0.129 |
+| standard cells | 13.233 | 10.386 |
+| of it leakage | 1.369 | 0.877 |
+| sign-off's groups: clock network, sequential, combinational | 4.576, 4.464, 4.193 | 4.059, 3.020, 3.307 |
 | macros (Liberty plus the specification's figures, estimate) | 59.967 | 59.963 |
 
 Three changes made the difference. Register enables were narrowed to the cycles that load
 (the histogram lanes, the builder's merge, windows and output queue, the run sorter, the
 collars' compares, the encode lanes' entries and the description read), so gated flops see
-fewer clock edges: the builder fell from 3.23 to 2.03 mW and the histogram lanes from 1.74
+fewer clock edges: the builder fell from 3.23 to 2.02 mW and the histogram lanes from 1.74
 to 1.15 mW. The tree's buffers are BUFx12f instead of BUFx16f. The engineering change ends
 with a leakage recovery that raises cells off the critical paths to LVT or RVT
 ([runs/18_vt_recovery.rst](runs/18_vt_recovery.rst)), and leakage fell by 0.49 mW.
@@ -96,44 +98,44 @@ with a leakage recovery that raises cells off the critical paths to LVT or RVT
 
 The flow runs from RTL to GDS with its own hooks: scan chains stitched after global
 placement and again along the built tree, a trunk and a tree in which every clock gate is a
-sink, timing repair with the built tree, setup and hold repair at global routing in all three
-modes, routing on M2 to M7 and power on a dense M8 and M9 mesh under a bump array, then an
-engineering change on the routed database before the GDS, in two rounds, and a leakage
+sink, each port register's clock driver set to the threshold and delay nearest the mean
+arrival, timing repair with the built tree, setup and hold repair at global routing in all
+three modes, routing on M2 to M7 and power on a dense M8 and M9 mesh under a bump array, then
+an engineering change on the routed database before the GDS, in two rounds, and a leakage
 recovery that raises cells off the critical paths to a higher threshold. `make test` passes
 in CI.
 
-Release 1.1 (run 19, commit `65db7fb`) passes sign-off with this release's power goals, and
+Release 1.1 (run 21, commit `bf56dfe`) passes sign-off with this release's power goals, and
 every figure in this README's table comes from it unless the row says otherwise. Its
 hand-off views, with self-contained constraints of each mode and corner and timing models of
-`func` and `shift`, pass the views check, and a second `make views` rebuilt nothing
-([runs/19_views_manifest.txt](runs/19_views_manifest.txt)). The release run
+`func` and `shift`, pass the views check
+([runs/21_views_manifest.txt](runs/21_views_manifest.txt)). The release run
 (`signoff run --release`) gives `SIGNOFF PASS` with 29 checks passing, the recorded figures
-among them. Sign-off does not judge the project's own rows, and both are missed, so release
-1.1 is not fully signed off against the plan. Closed in this release:
+among them. Sign-off does not judge the project's own rows, and the SRAM offset is missed,
+so release 1.1 is not fully signed off against the plan. Closed in this release:
 
-- Standard-cell power 10.41 mW against 13.23 mW in release 1.0 (-21%, target -15%), with
+- Standard-cell power 10.39 mW against 13.23 mW in release 1.0 (-21.5%, target -15%), with
   the macros' power not higher (59.96 mW).
 - The hand-off findings of the release review (design review V-1 to V-8): self-contained
   constraints, `shift` models, pinned Python packages, views named by the commit, the wire
   length by layer from sign-off's figures, the lost trial's figures withdrawn, the trunk
   rule and most of the clock slew fixed in the tree stage, and the router's part in T-1
   shown.
+- Port registers (V-10, V-11): run 19 put `u_formatter.m_axis_tvalid` 41.8 ps before the
+  mean at SS. The tree stage now gives each clock driver of a port register the threshold
+  and delay that bring its registers nearest the mean, and names its delay buffers apart
+  from their nets; run 21 reads 28.7, 24.4 and 23.1 ps at SS, TT and FF. The margin at SS is
+  1.3 ps, on `u_formatter.busy`, whose leaf lay inside the step's 15 ps window on placement
+  parasitics.
+- The project's check session read hold 12 to 14 ps more pessimistic than sign-off on run
+  17 (design review V-9): it read the SDC before the parasitics, so the port budgets counted
+  from a reference register chosen without wires. It now reads them in sign-off's order and
+  gives sign-off's hold on run 17 (+11.41 ps at SS, +3.90 ps at FF in `func`,
+  `runs/21_session_order.tcl`).
 
 Open:
 
-- Port registers: in release 1.1, `u_formatter.m_axis_tvalid` lies 41.8 ps before the mean
-  clock arrival at SS (31.7 ps at TT) against the plan's 30 ps, behind the output port
-  branch's BUFx24. The new tree stage moved the mean 6.8 ps later and the port branch stayed.
-  Release 1.0 met it (22.6 ps). The tree stage now gives each clock driver of a port
-  register the threshold and delay that bring its registers nearest the mean (design review
-  V-10). Run 20, a clean-checkout `make signoff` of `3adde7f` with that step, read 28.7,
-  24.4 and 23.1 ps at SS, TT and FF, but its own sign-off stopped on three delay buffers
-  named like their nets (V-11). Those figures come from sign-off of a copy of run 20's final
-  database with the three buffers renamed, which passed (`SIGNOFF PASS`, 29 checks); see
-  [runs/20_port_drivers.rst](runs/20_port_drivers.rst). The naming is fixed in `449c74e`,
-  which has not run through the flow, so release 1.1 keeps the miss until a clean run signs
-  the fix off.
-- SRAM clock offset: every gated SRAM clock pin lies up to 60.8 ps from the registers that
+- SRAM clock offset: every gated SRAM clock pin lies up to 59.0 ps from the registers that
   drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
   missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
   each macro's drivers onto gate copies, was tried, but its script was lost, so its figures
@@ -144,23 +146,18 @@ Open:
   leaf that drives 14 clock gates (design review T-5).
 - Engineering-change routing: the router stops with DRT-1231 in round 1 of every run, on a
   pin whose access points all lie outside the box of the router worker that takes it in
-  (T-1; `u_builder.u_merge.stage_keys[311]` in run 19). The retry in a new session
-  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17 and 19.
-- The project's check session read hold 12 to 14 ps more pessimistic than sign-off on run
-  17 (design review V-9): it read the SDC before the parasitics, so the port budgets counted
-  from a reference register chosen without wires. It now reads them in sign-off's order and
-  gives sign-off's hold on run 17 (+11.41 ps at SS, +3.90 ps at FF in `func`,
-  `runs/21_session_order.tcl`).
+  (T-1; `gen_encode[3].u_lane.g_piece[6].piece[17]` in run 21). The retry in a new session
+  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17, 19, 20 and 21.
 - The trunk takes 135.1 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
-- Hold delay cells: 7,589 against about 6,000 (run 07: 9,593).
+- Hold delay cells: 7,526 against about 6,000 (run 07: 9,593).
 - The design is about 74,600 synthesized cells against the plan's first estimate of 50,000
   (the limit is 100,000); the table builder takes about half (run 08).
 - The input paths that steer the `s_axis_` and `m_axis_` handshakes have two to six logic
   levels where the plan asks for one or two. `s_axis_tready` and `m_axis_tvalid` leave their
   flops through one inverter. The plan (section Sizes and margins) gives the reason and
   run 07's slack at SS, at least 94.7 ps on these paths.
-- Five mutants survive in run 19, within the bars, and one is set aside by sign-off without
+- Five mutants survive in run 21 (as in run 19), within the bars, and one is set aside by sign-off without
   proof (an empty raw section's formatter segment). Each survivor is argued below to change nothing at
   the ports that the bench can reach. This is reasoning, and none of it was proved. Run 17's
   sixth survivor, a lost reset of one `split_finish` copy, is proved equivalent by sign-off in
