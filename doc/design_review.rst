@@ -618,7 +618,7 @@ Review of release 1.0
 The release review worked through release 1.0 (run 17) twice: its hand-off as the top-level
 owner receives it (V-1 to V-4), and its documents, records and open items against the
 repository and run 17's own reports (V-5 to V-8). V-9 was found later, while run 18 measured
-the leakage recovery on run 17's database. V-10 and V-11 were found in release 1.1 (run 19)
+the leakage recovery on run 17's database. V-10 and V-11 were found in the first release 1.1 run (run 19)
 and in run 20, which tried the fix of V-10. The figures are from run 17's database unless a
 row names another run.
 
@@ -750,7 +750,7 @@ row names another run.
        only. ``checks/clock_tree.tcl``, ``checks/bist_paths.tcl`` and
        ``checks/placed_power.tcl`` load the same session
    * - V-10
-     - Release 1.1 (run 19) put the port registers of ``func`` up to 41.8 ps from their mean
+     - The first release 1.1 run (run 19) put the port registers of ``func`` up to 41.8 ps from their mean
        clock arrival at SS against the plan's 30 ps, which release 1.0 met (22.6 ps). The
        earliest were the output interface's five registers on the port branch's BUFx24
        SLVT, which the tree stage builds at a fixed cell while its new leaves moved the mean

@@ -327,10 +327,23 @@ Sign-off does not judge the project's own rows in the pending list. The port reg
 is met in this run and closes; the SRAM offset stays missed, so release 1.1 is signed off
 by sign-off but not fully against the plan's own targets.
 
+Bad inputs
+----------
+
+``make bad-inputs`` ran in full on run 21's results after the release run and took 17 min.
+Each of its 20 bad inputs was caught (``PASS bad_inputs``), among them two scan chains
+swapped at their inputs, ``bist_done``'s reset removed, an SRAM clock pin behind two delay
+cells (339.7 ps of offset), the SLVT share at 38.2%, the shift SDC at FF without an input
+delay on ``s_axis_tvalid``, a delivered SDC that sources a file the hand-off lacks, a GDS
+other than the signed-off one, an unparsable line in the drop log, and ``+test=sizes`` named as the power virus, which
+draws 7.89 mW against ``+test=workload``'s 10.05 mW.
+
 Not run or open
 ---------------
 
-- The SRAM offset, above, is open in ``signoff/pending``.
+- The SRAM offset, above, is open in ``signoff/pending``, and at SS it is 4.3 ps worse than
+  release 1.0's 54.7 ps. Setup slack (+2.6 against +3.1 ps) and the hold cell count (7,526
+  against 7,422) are also worse than release 1.0's, setup within its limit.
 - The change still split 8 clock nets at TT (T-5 in the design review): gate copies of 29
   to 32 registers on an ICGx5 and a BUFx12f leaf that drives 14 clock gates.
 - The router stopped round 1's first attempt with DRT-1231 (T-1), on a new pin; the retry

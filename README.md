@@ -135,6 +135,10 @@ so release 1.1 is not fully signed off against the plan. Closed in this release:
 
 Open:
 
+- Against release 1.0, three figures of release 1.1 are worse, though setup still meets its
+  limit: setup slack +2.6 ps against +3.1 ps, the SRAM offset 59.0 ps at SS against 54.7 ps
+  (both missed; at FF 41.2 against 41.4 ps), and 7,526 hold delay cells against 7,422 (both
+  over the plan's 6,000). The power changes were not undone for them.
 - SRAM clock offset: every gated SRAM clock pin lies up to 59.0 ps from the registers that
   drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
   missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
