@@ -330,6 +330,177 @@ estimate_parasitics -placement
 lassign [clock_sink_arrivals] median earliest latest branches
 utl::report [format "Clock: %d branches sized up, %d delayed; sinks from %.1f to %.1f ps, median %.1f, latest %s" $raised $index $earliest $latest $median [lindex $::sink_latest 0]]
 
+# Macro gates by their drivers
+# A macro gate is a sink of the gates' tree, and its SRAM clock pin, 25 fF
+# behind an ICGx4, came 21 to 52 ps after every register that drives the
+# macro (run 17, extracted; the plan allows 20). On run 23's placement the
+# SRAM clock pins were also the latest sinks of the tree (357.3 ps at SS on
+# placement parasitics). Each macro gate moves to the clock net that brings
+# its SRAM clock pins nearest the middle of its drivers' arrivals: the tree
+# nets within macro_reach of the gate (trunk wires left out) are ranked by
+# their driver's arrival plus the gate's own delay, and the best macro_tries
+# are connected and measured in turn. A move is kept when it narrows the
+# worst offset by more than 1 ps and leaves the worst sink slew of the new
+# net no higher than nine in ten of the register clock pins' or a fifth over
+# its own. Within 40 um and with three tries, on run 23's placement, the four
+# code tables' gates went from 47 to 58 ps to 18 to 20 ps, while the literal
+# buffers' gates stayed at 48 and 54 ps, so the reach is 80 um.
+set macro_reach [ord::microns_to_dbu 80]
+set macro_tries 4
+proc macro_drivers {inst} {
+  set found [dict create]
+  set seen [dict create]
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} continue
+    lappend front [$iterm getNet]
+  }
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$master isSequential]} {
+      dict set found [$source getName] 1
+      continue
+    }
+    foreach pin [$source getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend front [$pin getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+proc iterm_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 74 "no timing pin $name"
+  }
+  return $pin
+}
+proc net_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [iterm_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+# Latest SRAM clock arrival on a gate's output and its worst offset from
+# the drivers' arrivals
+proc macro_offset {gate low high} {
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [rising_clock_arrival [iterm_pin $iterm]]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    utl::error FLW 73 "no clock arrival at the SRAM clock pins of [$gate getName]"
+  }
+  return [list $latest [expr {max(abs($latest - $low), abs($latest - $high))}]]
+}
+
+lassign [clock_sink_arrivals] - - -
+set clock_slews [lsort -real [lmap pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  expr {$slew eq "" ? 0.0 : $slew}
+}]]
+set macro_slew_cap [lindex $clock_slews [expr {int(0.9 * [llength $clock_slews])}]]
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+  set name [[$driver getInst] getName]
+  if {[string match clkbuf_* $name] || [string match clock_trunk_* $name]} {
+    lappend tree_nets $net
+  }
+}
+set macro_moved 0
+foreach name $::macro_gates {
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  set home [$clock getNet]
+  set drivers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend drivers {*}[macro_drivers [$iterm getInst]]
+    }
+  }
+  set arrivals {}
+  foreach driver [lsort -unique $drivers] {
+    if {[dict exists $::sink_arrivals $driver]} {
+      lappend arrivals [dict get $::sink_arrivals $driver]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::report "Clock: macro gate $name has no clocked driver, left on [$home getName]"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set middle [expr {($low + $high) / 2.0}]
+  lassign [macro_offset $gate $low $high] before_arrival before_offset
+  set own_delay [expr {$before_arrival - [rising_clock_arrival [iterm_pin $clock]]}]
+  lassign [$gate getLocation] gx gy
+  set ranked {}
+  foreach net $tree_nets {
+    if {$net eq $home} continue
+    set near 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] ix iy
+      if {abs($ix - $gx) + abs($iy - $gy) <= $macro_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    set output [iterm_pin [$net getFirstOutput]]
+    set arrival [rising_clock_arrival $output]
+    if {$arrival eq ""} continue
+    lappend ranked [list $net [expr {abs($arrival + $own_delay - $middle)}]]
+  }
+  set best [list $home $before_offset $before_arrival]
+  foreach item [lrange [lsort -real -index 1 $ranked] 0 [expr {$macro_tries - 1}]] {
+    set net [lindex $item 0]
+    set slew_before [net_sink_slew $net]
+    $clock disconnect
+    $clock connect $net
+    estimate_parasitics -placement
+    lassign [macro_offset $gate $low $high] arrival offset
+    set slew_after [net_sink_slew $net]
+    if {$offset < [lindex $best 1] - 1.0 && ($slew_after <= $macro_slew_cap || $slew_after <= 1.2 * $slew_before)} {
+      set best [list $net $offset $arrival]
+    }
+    $clock disconnect
+    $clock connect $home
+  }
+  lassign $best net offset arrival
+  if {$net ne $home} {
+    $clock disconnect
+    $clock connect $net
+    incr macro_moved
+  }
+  estimate_parasitics -placement
+  utl::report [format "Clock: macro gate %s on %s, SRAM clock at %.1f ps against drivers from %.1f to %.1f ps (%d), worst offset %.1f, before %.1f on %s" \
+    $name [$net getName] $arrival $low $high [llength $arrivals] $offset $before_offset [$home getName]]
+}
+utl::report "Clock: $macro_moved macro gates moved to another clock net"
+
 # Port registers, one branch for each interface
 # The registers within two cell levels of the s_axis_* and of the m_axis_*
 # ports are the two interfaces' port registers. The ungated ones of an
