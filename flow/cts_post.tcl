@@ -342,11 +342,17 @@ utl::report [format "Clock: %d branches sized up, %d delayed; sinks from %.1f to
 # are connected and measured in turn. A move is kept when it narrows the
 # worst offset by more than 1 ps and leaves the worst sink slew of the new
 # net no higher than nine in ten of the register clock pins' or a fifth over
-# its own. Within 40 um and with three tries, on run 23's placement, the four
-# code tables' gates went from 47 to 58 ps to 18 to 20 ps, while the literal
-# buffers' gates stayed at 48 and 54 ps, so the reach is 80 um.
+# its own, and delays the net's other sinks by at most macro_delay. Within
+# 40 um and with three tries, on run 23's placement, the four code tables'
+# gates went from 47 to 58 ps to 18 to 20 ps, while the literal buffers'
+# gates stayed at 48 and 54 ps, so the reach is 80 um. Without the delay
+# limit, two gates on one branch net of the register tree put 60 fF on its
+# BUFx24, which then took 41.2 ps against 32.3 ps for its sibling at 45 fF,
+# and a path from the builder into a clock gate's enable below it was 13 ps
+# short after the stage's repair.
 set macro_reach [ord::microns_to_dbu 80]
 set macro_tries 4
+set macro_delay 2.0
 proc macro_drivers {inst} {
   set found [dict create]
   set seen [dict create]
@@ -385,6 +391,17 @@ proc iterm_pin {iterm} {
     utl::error FLW 74 "no timing pin $name"
   }
   return $pin
+}
+proc net_sink_arrival {net {skip ""}} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} continue
+    set arrival [rising_clock_arrival [iterm_pin $iterm]]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
 }
 proc net_sink_slew {net} {
   set worst 0.0
@@ -475,15 +492,18 @@ foreach name $::macro_gates {
     lappend ranked [list $net [expr {abs($arrival + $own_delay - $middle)}]]
   }
   set best [list $home $before_offset $before_arrival]
-  foreach item [lrange [lsort -real -index 1 $ranked] 0 [expr {$macro_tries - 1}]] {
-    set net [lindex $item 0]
-    set slew_before [net_sink_slew $net]
+  set tries [lrange [lsort -real -index 1 $ranked] 0 [expr {$macro_tries - 1}]]
+  set tries [lmap item $tries {list [lindex $item 0] [net_sink_slew [lindex $item 0]] [net_sink_arrival [lindex $item 0]]}]
+  foreach item $tries {
+    lassign $item net slew_before sinks_before
     $clock disconnect
     $clock connect $net
     estimate_parasitics -placement
     lassign [macro_offset $gate $low $high] arrival offset
     set slew_after [net_sink_slew $net]
-    if {$offset < [lindex $best 1] - 1.0 && ($slew_after <= $macro_slew_cap || $slew_after <= 1.2 * $slew_before)} {
+    set sinks_after [net_sink_arrival $net $clock]
+    if {$offset < [lindex $best 1] - 1.0 && $sinks_after - $sinks_before <= $macro_delay
+        && ($slew_after <= $macro_slew_cap || $slew_after <= 1.2 * $slew_before)} {
       set best [list $net $offset $arrival]
     }
     $clock disconnect
