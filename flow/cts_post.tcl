@@ -342,14 +342,13 @@ utl::report [format "Clock: %d branches sized up, %d delayed; sinks from %.1f to
 # are connected and measured in turn. A move is kept when it narrows the
 # worst offset by more than 1 ps and leaves the worst sink slew of the new
 # net no higher than nine in ten of the register clock pins' or a fifth over
-# its own, and delays the net's other sinks by at most macro_delay. Within
-# 40 um and with three tries, on run 23's placement, the four code tables'
+# its own, and delays the net's other sinks by at most macro_delay, so that
+# a move does not make a branch of registers later. Within 40 um, with three
+# tries and no delay limit, on run 23's placement, the four code tables'
 # gates went from 47 to 58 ps to 18 to 20 ps, while the literal buffers'
-# gates stayed at 48 and 54 ps, so the reach is 80 um. Without the delay
-# limit, two gates on one branch net of the register tree put 60 fF on its
-# BUFx24, which then took 41.2 ps against 32.3 ps for its sibling at 45 fF,
-# and a path from the builder into a clock gate's enable below it was 13 ps
-# short after the stage's repair.
+# gates stayed at 48 and 54 ps, so the reach is 80 um. In run 24 (80 um,
+# four tries, the delay limit) 7 of the 17 gates stayed where they were,
+# three of them gates that the trial had moved (runs/24_macro_gates.rst).
 set macro_reach [ord::microns_to_dbu 80]
 set macro_tries 4
 set macro_delay 2.0
