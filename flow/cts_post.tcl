@@ -336,22 +336,29 @@ utl::report [format "Clock: %d branches sized up, %d delayed; sinks from %.1f to
 # macro (run 17, extracted; the plan allows 20). On run 23's placement the
 # SRAM clock pins were also the latest sinks of the tree (357.3 ps at SS on
 # placement parasitics). Each macro gate moves to the clock net that brings
-# its SRAM clock pins nearest the middle of its drivers' arrivals: the tree
-# nets within macro_reach of the gate (trunk wires left out) are ranked by
-# their driver's arrival plus the gate's own delay, and the best macro_tries
-# are connected and measured in turn. A move is kept when it narrows the
-# worst offset by more than 1 ps and leaves the worst sink slew of the new
-# net no higher than nine in ten of the register clock pins' or a fifth over
-# its own, and delays the net's other sinks by at most macro_delay, so that
-# a move does not make a branch of registers later. Within 40 um, with three
-# tries and no delay limit, on run 23's placement, the four code tables'
-# gates went from 47 to 58 ps to 18 to 20 ps, while the literal buffers'
-# gates stayed at 48 and 54 ps, so the reach is 80 um. In run 24 (80 um,
-# four tries, the delay limit) 7 of the 17 gates stayed where they were,
-# three of them gates that the trial had moved (runs/24_macro_gates.rst).
+# its SRAM clock pins nearest the middle of its drivers' arrivals, either
+# directly or through a feed buffer placed at the net's pin nearest the
+# gate. The tree nets within macro_reach of the gate (trunk wires left out)
+# are ranked by their driver's arrival plus the gate's own delay (plus
+# macro_feed_delay for a feed), and the best macro_tries are connected and
+# measured in turn. A move is kept when it narrows the worst offset by more
+# than 1 ps, leaves the worst sink slew of the nets it loads no higher than
+# nine in ten of the register clock pins' or a fifth over the net's own, and
+# delays the net's other sinks by at most macro_delay, so that a move does
+# not make a branch of registers later.
+# On run 23's placement: direct moves within 40 um left the literal
+# buffers' gates at 48 and 54 ps, since no net within reach arrives early
+# enough for them; run 24 (direct moves within 80 um, four tries) left the
+# worst pin at 53.5 ps and its change split the branch net that took two
+# gates' 65 um stubs (65.0 ps of slew at TT, extracted). With feed buffers
+# every gate moved, the worst pin came to 29.8 ps and the skew from 62.7 to
+# 55.0 ps (runs/24_macro_gates.rst, trial B).
 set macro_reach [ord::microns_to_dbu 80]
-set macro_tries 4
+set macro_tries 6
 set macro_delay 2.0
+set macro_feed_cell BUFx12f_ASAP7_75t_SL
+set macro_feed_delay 25.0
+set macro_feeds 0
 proc macro_drivers {inst} {
   set found [dict create]
   set seen [dict create]
@@ -476,49 +483,75 @@ foreach name $::macro_gates {
   set ranked {}
   foreach net $tree_nets {
     if {$net eq $home} continue
-    set near 0
+    set near ""
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] ix iy
-      if {abs($ix - $gx) + abs($iy - $gy) <= $macro_reach} {
-        set near 1
-        break
+      set distance [expr {abs($ix - $gx) + abs($iy - $gy)}]
+      if {$distance <= $macro_reach && ($near eq "" || $distance < [lindex $near 0])} {
+        set near [list $distance $ix $iy]
       }
     }
-    if {!$near} continue
+    if {$near eq ""} continue
     set output [iterm_pin [$net getFirstOutput]]
     set arrival [rising_clock_arrival $output]
     if {$arrival eq ""} continue
-    lappend ranked [list $net [expr {abs($arrival + $own_delay - $middle)}]]
+    lappend ranked [list $net direct [expr {abs($arrival + $own_delay - $middle)}] {*}[lrange $near 1 2]]
+    lappend ranked [list $net feed [expr {abs($arrival + $macro_feed_delay + $own_delay - $middle)}] {*}[lrange $near 1 2]]
   }
-  set best [list $home $before_offset $before_arrival]
-  set tries [lrange [lsort -real -index 1 $ranked] 0 [expr {$macro_tries - 1}]]
-  set tries [lmap item $tries {list [lindex $item 0] [net_sink_slew [lindex $item 0]] [net_sink_arrival [lindex $item 0]]}]
+  set best [list $home direct $before_offset $before_arrival 0 0]
+  set tries [lrange [lsort -real -index 2 $ranked] 0 [expr {$macro_tries - 1}]]
+  set tries [lmap item $tries {list {*}$item [net_sink_slew [lindex $item 0]] [net_sink_arrival [lindex $item 0]]}]
   foreach item $tries {
-    lassign $item net slew_before sinks_before
+    lassign $item net mode - nx ny slew_before sinks_before
     $clock disconnect
-    $clock connect $net
+    if {$mode eq "feed"} {
+      set feed [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_cell] clock_macro_feed_buffer_$macro_feeds]
+      set feed_net [odb::dbNet_create $block clock_macro_feed_$macro_feeds]
+      [$feed findITerm A] connect $net
+      [$feed findITerm Y] connect $feed_net
+      $feed setLocation $nx $ny
+      $feed setPlacementStatus PLACED
+      $clock connect $feed_net
+    } else {
+      $clock connect $net
+    }
     estimate_parasitics -placement
     lassign [macro_offset $gate $low $high] arrival offset
-    set slew_after [net_sink_slew $net]
-    set sinks_after [net_sink_arrival $net $clock]
-    if {$offset < [lindex $best 1] - 1.0 && $sinks_after - $sinks_before <= $macro_delay
+    set slew_after [expr {max([net_sink_slew $net], $mode eq "feed" ? [net_sink_slew $feed_net] : 0.0)}]
+    set sinks_after [net_sink_arrival $net [expr {$mode eq "feed" ? [$feed findITerm A] : $clock}]]
+    if {$offset < [lindex $best 2] - 1.0 && $sinks_after - $sinks_before <= $macro_delay
         && ($slew_after <= $macro_slew_cap || $slew_after <= 1.2 * $slew_before)} {
-      set best [list $net $offset $arrival]
+      set best [list $net $mode $offset $arrival $nx $ny]
     }
     $clock disconnect
+    if {$mode eq "feed"} {
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+    }
     $clock connect $home
   }
-  lassign $best net offset arrival
+  lassign $best net mode offset arrival nx ny
   if {$net ne $home} {
     $clock disconnect
-    $clock connect $net
+    if {$mode eq "feed"} {
+      set feed [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_cell] clock_macro_feed_buffer_$macro_feeds]
+      set feed_net [odb::dbNet_create $block clock_macro_feed_$macro_feeds]
+      [$feed findITerm A] connect $net
+      [$feed findITerm Y] connect $feed_net
+      $feed setLocation $nx $ny
+      $feed setPlacementStatus PLACED
+      $clock connect $feed_net
+      incr macro_feeds
+    } else {
+      $clock connect $net
+    }
     incr macro_moved
   }
   estimate_parasitics -placement
-  utl::report [format "Clock: macro gate %s on %s, SRAM clock at %.1f ps against drivers from %.1f to %.1f ps (%d), worst offset %.1f, before %.1f on %s" \
-    $name [$net getName] $arrival $low $high [llength $arrivals] $offset $before_offset [$home getName]]
+  utl::report [format "Clock: macro gate %s on %s (%s), SRAM clock at %.1f ps against drivers from %.1f to %.1f ps (%d), worst offset %.1f, before %.1f on %s" \
+    $name [$net getName] $mode $arrival $low $high [llength $arrivals] $offset $before_offset [$home getName]]
 }
-utl::report "Clock: $macro_moved macro gates moved to another clock net"
+utl::report "Clock: $macro_moved macro gates moved to another clock net, $macro_feeds through a feed buffer"
 
 # Port registers, one branch for each interface
 # The registers within two cell levels of the s_axis_* and of the m_axis_*
