@@ -514,7 +514,9 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        routed to 0 violations; the position of that pin was not scanned. Run 22 (a new tree):
        the first attempt of round 1 stopped on
        ``gen_hist[3].u_lane.clear_address[0]$_SDFFE_PP0P_/SE`` (``net12079``), and the retry
-       routed to 0 violations; the position of that pin was not scanned
+       routed to 0 violations; the position of that pin was not scanned. Run 24 (a new tree):
+       both rounds routed to 0 violations in their first attempt, with no DRT-1231, so the
+       retry did not run; this is no fix, since nothing in the change was altered for it
    * - T-2
      - The setup repair of the engineering change met +5.1 ps on estimated wires, and the
        rerouted net to the workspace macro's write data lost it (-10.3 ps extracted).
@@ -556,8 +558,19 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        pins early at FF. A third step that moved each macro's drivers onto copies of their
        bank gates was tried, but its script was lost, so its figures are withdrawn. Neither
        trial is taken. A macro's drivers lie 60 to 100 um apart, so the item stays open in
-       ``signoff/pending``.
-     - ``checks/clock_tree.tcl`` (SRAM offset), run 17 and ``runs/17_release.rst``
+       ``signoff/pending``. A fourth attempt moves each macro gate, after the tree is
+       balanced, to the clock net that brings its SRAM pins nearest the middle of its
+       drivers' arrivals (``runs/24_macro_gates.rst``). With direct moves (run 24, built
+       through sign-off) 10 of 17 gates moved and the mean offset fell from 44.7 to 35.6 ps
+       on placement parasitics, but the literal buffers found no net early enough within
+       80 um, so the worst stayed at 53.5 ps. Through a feed buffer at the chosen net (trial
+       B, the tree stage on ``main`` since ``0a2b96d``) every gate moved and the worst came to
+       29.8 ps at SS and 26.1 ps at FF, with fewer hold cells and 7.7 ps less skew. The
+       drivers of one macro alone spread over 24 to 44 ps, so a centred pin still lies up
+       to 22 ps from one of them, and the plan's 20 ps needs the drivers themselves closer
+       in arrival.
+     - ``checks/clock_tree.tcl`` (SRAM offset), run 17 and ``runs/17_release.rst``, run 24
+       and ``runs/24_macro_gates.rst``
    * - T-5
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).
@@ -723,7 +736,9 @@ row names another run.
        estimate that read at most 53.9 ps on run 17's tree and so reads routed slew low.
        Run 19: no trunk net to route again and no M6.W.3 or M7.W.3 marker at sign-off, but
        the change still split 8 clock nets over 52 ps at TT (T-5), so the slew half stays
-       open. Run 22: the change split 1 net (T-5), so the slew half stays open
+       open. Run 22: the change split 1 net (T-5), so the slew half stays open. Run 24: 2 nets,
+       the same leaf of 13 gates and a branch net that the macro gate step loaded with two
+       gates' long stubs (``runs/24_macro_gates.rst``)
    * - V-8
      - T-1 (DRT-1231 in the change's first routing attempt of every run) named the pin,
        ``gen_hist[0].u_lane.write_word[59]$_DFF_P_/SE``, but not why the router stops on it.

@@ -17,7 +17,10 @@ Run 19 was the first release 1.1, which missed the port registers. Run 20 is no 
 figures come from sign-off of a copy of its final database with three delay buffers renamed,
 since its own sign-off stopped on their names. Run 21 is release 1.1, with the port registers
 met. Run 22 is no release: the tree stage of ``8ddfa5d`` on a copy of run 21's placed
-database, taken through routing and sign-off.
+database, taken through routing and sign-off. Run 23, a clean checkout of ``42e4126``, was
+stopped after its tree stage and has no row: its ``4_cts.odb`` is the baseline of run 24's
+trials (`run 24 <24_macro_gates.rst>`_). Run 24 is no release: a clean checkout of
+``cfccf63`` with the macro gate step, through sign-off and the release run.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,12 @@ database, taken through routing and sign-off.
      - +10.5
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,772 (cells 11,703)
+   * - `24 <24_macro_gates.rst>`_
+     - ``cfccf63`` from a clean checkout, empty build folder (run 22's tree stage with the
+       macro gates moved by their drivers' arrivals)
+     - GDS, the full sign-off run and the release run: SIGNOFF PASS
+     - +5.4
+     - 0
+     - +9.9
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,764 (cells 11,695)

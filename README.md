@@ -36,7 +36,9 @@ and stands in [signoff/pending](signoff/pending): the SRAM clock pins against th
 missed in 1.0 as well. Release 1.1 is therefore not fully signed off against the plan.
 
 Release 1.1 builds from `bf56dfe`: the tree stage and the leakage recovery on `main` are
-newer (run 22, below). Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
+newer (runs 22 and 24, below; run 24 passes sign-off but its SRAM offset and skew are worse
+than release 1.1's, so it does not replace it, and `main`'s tree stage has changed again
+since, without a full run). Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
 `make signoff` from a clean checkout of `dc5912a`; that commit still builds it. Run 19 (`65db7fb`,
 [runs/19_release.rst](runs/19_release.rst)) was the first release 1.1 and missed the port
 registers, which run 21 meets. Every figure in the table comes from the named run unless the
@@ -144,8 +146,17 @@ Open:
   drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
   missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
   each macro's drivers onto gate copies, was tried, but its script was lost, so its figures
-  are withdrawn. A macro's drivers lie 60 to 100 um apart, so only a placement that groups
-  them, or a register stage beside each macro, can meet it.
+  are withdrawn. A fourth moves each macro gate, after the tree is balanced, to the clock
+  net that centres its SRAM pins on their drivers' arrivals
+  ([runs/24_macro_gates.rst](runs/24_macro_gates.rst)). Run 24 (direct moves, a clean
+  checkout of `cfccf63` through sign-off) moved 10 of 17 gates; extracted, the moved code
+  tables' pins came to 20 to 24 ps, but the worst pin, `u_lit_buf0`, reads 65.0 ps at SS
+  and 48.4 ps at FF, and skew 71.1 ps at SS: worse than release 1.1. With feed buffers
+  (the tree stage on `main` since `0a2b96d`, judged after the tree on placement parasitics
+  only) every gate moved and the worst came to 29.8 ps against 55.7 ps without the step.
+  The drivers of one macro spread over 24 to 44 ps by themselves, so only drivers closer in
+  arrival (a placement that groups them, or a register stage beside each macro) can meet
+  the 20 ps.
 - Clock slew at the tree stage: in release 1.1 the engineering change still splits 8 clock
   nets over 52 ps at TT (35 in release 1.0), gate copies of 29 to 32 registers on an ICGx5
   and one leaf that drives 14 clock gates (design review T-5). The tree stage on `main`
@@ -155,11 +166,15 @@ Open:
   57.5 ps, and passed sign-off with setup +5.2 ps, hold +10.5 ps, clock slew 49.0 ps and
   standard cells at 10.72 mW (10.39 in release 1.1). Extracted, its tree is later and wider
   than release 1.1's (insertion 335.6 ps, skew 69.0 ps, SRAM offset 63.6 ps at SS). It is
-  not a release: it has no clean-checkout run, release run or full set of own checks.
+  not a release: it has no clean-checkout run, release run or full set of own checks. Run 24,
+  with that tree stage and the macro gate step, left the change 2 nets: the same leaf of 13
+  gates (52.9 ps) and the branch net that took two macro gates with 65 um stubs (65.0 ps).
 - Engineering-change routing: the router stops with DRT-1231 in round 1 of every run, on a
   pin whose access points all lie outside the box of the router worker that takes it in
   (T-1; `gen_encode[3].u_lane.g_piece[6].piece[17]` in run 21). The retry in a new session
-  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17, 19, 20 and 21.
+  (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17, 19, 20 and 21. In run
+  24 both rounds routed in their first attempt, without the stop; nothing was changed for
+  it.
 - The trunk takes 135.1 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
 - Hold delay cells: 7,526 against about 6,000 (run 07: 9,593).
