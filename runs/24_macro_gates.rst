@@ -190,7 +190,9 @@ tree stage (a comment, then trial B's feed buffers), so ``main`` does not build 
 Sign-off
 --------
 
-``SIGNOFF PASS`` with 28 checks passing; ``runs/signoff.csv`` holds its recorded figures.
+``SIGNOFF PASS`` with 28 checks passing. ``--record`` wrote its figures into the clone's
+``runs/signoff.csv``; the file on ``main`` keeps release 1.1's (run 21), since run 24 is no
+release.
 Against release 1.1 (run 21) and run 22:
 
 .. list-table::
