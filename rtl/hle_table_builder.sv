@@ -428,9 +428,11 @@ module hle_table_builder #(
   logic [1:0][7:0][15:0] ring;
   logic [7:0][15:0] head_window0;
   logic [7:0][15:0] head_window1;
-  logic [1:0]  head_asked;
+  logic [7:0][15:0] head_window2;
+  logic [2:0]  head_asked;
   logic        head_valid0;
   logic        head_valid1;
+  logic        head_valid2;
   logic [13:0] node0;
   logic [13:0] node1;
   logic        node0_ok;
@@ -589,10 +591,12 @@ module hle_table_builder #(
   // Two-word windows. The list window takes the last merge pass's words in order and drops
   // those below the first present literal. Complete node words are fetched while they are
   // still in the ring, so the head never waits for them.
-  logic       head_request_slot;
-  logic [1:0] head_present;
+  logic [1:0] head_request_slot;
+  logic [2:0] head_present;
 
-  assign head_present = {head_valid1, head_valid0} | head_asked;
+  // A third word is fetched ahead, because node-node merges take a word every four cycles and
+  // a read returns three cycles after it is issued.
+  assign head_present = {head_valid2, head_valid1, head_valid0} | head_asked;
   // The take decision uses registered state only; a shift in the same cycle just steers the
   // word into the front slot.
   assign list_free0 = !list_valid0;
@@ -604,14 +608,14 @@ module hle_table_builder #(
   always_comb begin
     head_request = 1'b0;
     head_request_slot = 1'b0;
-    for (int k = 1; k >= 0; k--) begin
+    for (int k = 2; k >= 0; k--) begin
       if (!head_present[k] && 6'(head_word) + 6'(k) + 6'd1 <= 6'(tail_word)
           && 6'(head_word) + 6'(k) < spilled_words) begin
         head_request = 1'b1;
-        head_request_slot = 1'(k);
+        head_request_slot = 2'(k);
       end
     end
-    head_request_word = head_word + {4'd0, head_request_slot};
+    head_request_word = head_word + {3'd0, head_request_slot};
   end
 
   assign tree_spill = (state == S_TREE || state == S_TREE_FLUSH) && spill_pending;
@@ -678,6 +682,7 @@ module hle_table_builder #(
       queued <= '0;
       head_valid0 <= 1'b0;
       head_valid1 <= 1'b0;
+      head_valid2 <= 1'b0;
       head_asked <= '0;
       spill_pending <= 1'b0;
       spilled_words <= '0;
@@ -707,18 +712,20 @@ module hle_table_builder #(
 
       // head window
       begin
-        logic [1:0] asked;
+        logic [2:0] asked;
         asked = head_asked;
         if (tree_head_read) begin
           asked[head_request_slot] = 1'b1;
         end
         if (head_shift) begin
           head_valid0 <= head_valid1;
-          head_valid1 <= 1'b0;
-          asked = {1'b0, asked[1]};
+          head_valid1 <= head_valid2;
+          head_valid2 <= 1'b0;
+          head_window1 <= head_window2;
+          asked = {1'b0, asked[2:1]};
         end
         if (state == S_TREE && word_valid && word_tag == 4'd2) begin
-          for (int k = 0; k < 2; k++) begin
+          for (int k = 0; k < 3; k++) begin
             if (word_index == head_word_next + 5'(k)) begin
               asked[k] = 1'b0;
             end
@@ -729,6 +736,11 @@ module hle_table_builder #(
             head_valid1 <= 1'b1;
             for (int i = 0; i < 8; i++) begin
               head_window1[i] <= word_keys[i][15:0];
+            end
+          end else if (word_index == head_word_next + 5'd2) begin
+            head_valid2 <= 1'b1;
+            for (int i = 0; i < 8; i++) begin
+              head_window2[i] <= word_keys[i][15:0];
             end
           end
         end
@@ -846,11 +858,19 @@ module hle_table_builder #(
   // completely before touching another one, so k whole expansions of 2^e - 1 steps
   // (e = i-1-j) are taken at once: -2k(2^e-1) at i, +k(2^e-1) + k*2^e at i-1, -k at j.
   // k is capped by P >> e (P = pairs left at i), which never overshoots P / (2^e - 1).
+  // When no whole expansion fits (P < 2^e), the leaf is expanded in part, one level a cycle:
+  // it splits in two, and the first half is expanded whole when bit e-1 of P is set (-2^e at i,
+  // +2^e at i-1, +1 at j+1, -1 at j) and left alone otherwise (-2 at i, +1 at i-1, +2 at j+1,
+  // -1 at j). The next level's leaf is then the deepest one, so the walk needs no new search.
   logic        limit_apply;
   logic [4:0]  limit_target;
   logic [4:0]  limit_span;
   logic [7:0]  limit_batch;
   logic [7:0]  batch_found;
+  logic [7:0]  limit_pairs;
+  logic        limit_half;
+  logic [7:0]  walk_pairs;
+  logic        walk_on;
   logic [DEPTHS-1:0][9:0] limit_delta;
   logic [DEPTHS-1:0][8:0] count_delta;
   logic [8:0]  count_read_a;
@@ -874,6 +894,12 @@ module hle_table_builder #(
     batch_found = (9'(pairs_cap) < count_read_b) ? pairs_cap : count_read_b[7:0];
   end
 
+  // next level of a part expansion
+  always_comb begin
+    walk_pairs = limit_half ? limit_pairs & ~(8'd1 << (limit_span - 5'd1)) : limit_pairs - 8'd1;
+    walk_on = limit_batch == 8'd0 && limit_span >= 5'd3 && walk_pairs != 8'd0;
+  end
+
   // The target is at least two levels above the limited level, so the four places never
   // overlap, except that the level below the limited one may also be the one above the target.
   always_comb begin
@@ -885,7 +911,12 @@ module hle_table_builder #(
     logic [9:0] above_target_delta;
     expanded = 10'({2'b0, limit_batch} << limit_span);
     steps = expanded - {2'b0, limit_batch};
-    if (limit_batch == 8'd0) begin
+    if (limit_batch == 8'd0 && limit_half) begin
+      level_delta = 10'd0 - (10'd1 << limit_span);
+      below_delta = 10'd1 << limit_span;
+      target_delta = 10'h3FF;
+      above_target_delta = 10'd1;
+    end else if (limit_batch == 8'd0) begin
       level_delta = 10'h3FE;
       below_delta = (limit_target + 5'd2 == limit_level) ? 10'd3 : 10'd1;
       target_delta = 10'h3FF;
@@ -1408,7 +1439,11 @@ module hle_table_builder #(
         end
       end
       if (limit_apply) begin
-        limit_apply <= 1'b0;
+        limit_apply <= walk_on;
+        limit_target <= limit_target + 5'd1;
+        limit_span <= limit_span - 5'd1;
+        limit_pairs <= walk_pairs;
+        limit_half <= ((walk_pairs >> (limit_span - 5'd2)) & 8'd1) != 8'd0;
         for (int d = 1; d < DEPTHS; d++) begin
           depth_count[d] <= depth_count[d] + count_delta[d];
         end
@@ -1421,6 +1456,9 @@ module hle_table_builder #(
         limit_target <= limit_found;
         limit_span <= limit_level - limit_found - 5'd1;
         limit_batch <= batch_found;
+        limit_pairs <= count_read_a[8:1];
+        limit_half <= limit_level - limit_found >= 5'd3
+                      && ((count_read_a >> (limit_level - limit_found - 5'd1)) & 9'd1) != 9'd0;
       end
     end
     if (state == S_DEPTH && depth_finished) begin
