@@ -295,8 +295,9 @@ module hle_table_builder #(
 
   // The last pass is never written back: it is merged again for the tree and for the length
   // assignment, and its words go straight into the sorted list window. A read is only issued
-  // when the output queue has room for every word it will produce.
-  assign stream_active = state == S_TREE || state == S_ASSIGN;
+  // when the output queue has room for every word it will produce. The second stream starts
+  // in the length limit, so that the window is full when the assignment starts.
+  assign stream_active = state == S_TREE || state == S_LIMIT || state == S_ASSIGN;
   assign stream_cost = merge_first ? 2'd0 : (merge_last ? 2'd2 : 2'd1);
   assign stream_read = stream_active && !reads_finished && !read_phase && !port_taken
                        && 3'(stream_pending) + 3'(stream_cost) <= 3'd2;
@@ -623,7 +624,7 @@ module hle_table_builder #(
   assign port_taken = tree_spill || tree_head_read;
 
   always_ff @(posedge clk) begin
-    if (state == S_MERGE || state == S_LIMIT) begin
+    if (state == S_MERGE || state == S_DEPTH) begin
       list_position <= (state == S_MERGE) ? zero_entries : 9'd0;
       list_word <= (state == S_MERGE) ? 6'(zero_entries[8:3]) : 6'd0;
       list_valid0 <= 1'b0;
@@ -1343,7 +1344,7 @@ module hle_table_builder #(
       read_a <= '0;
       read_b <= '0;
       reads_finished <= 1'b0;
-    end else if (state == S_LIMIT) begin
+    end else if (state == S_DEPTH) begin
       merge_base <= '0;
       read_a <= '0;
       read_b <= '0;
