@@ -465,8 +465,8 @@ section Reset.
      - After the release
    * - ``s_axis_tready``
      - 0 at once, without a clock edge
-     - 0 for the 64-cycle histogram clear, then 1. A beat offered in the first cycle waits and
-       is taken normally
+     - 0 until the 70th ``clk`` edge after the release, then 1. A beat offered in the first
+       cycle waits and is taken normally
    * - ``m_axis_tvalid``
      - 0 at once. A packet half sent ends without ``tlast``
      - 0 until the first new section is ready
@@ -474,7 +474,7 @@ section Reset.
      - not valid
      - not valid until ``m_axis_tvalid`` rises
    * - ``bist_done``, ``bist_fail``
-     - 0
+     - cleared at the first ``clk`` edge after ``rst_n`` falls
      - 0 until a BIST run ends
    * - ``scan_out``
      - 0 while ``test_mode`` is 0
@@ -513,7 +513,7 @@ BIST is entered with a configuration packet on ``s_axis``: ``s_axis_tuser`` = 1 
 beat, and bit 31 of the configuration word set. The other fields are loaded as well, so
 32'h8000_2000 starts a run and keeps the reset limit (8,192) and threshold (0). The run waits
 until every earlier section has been sent, and ``s_axis_tready`` stays low from the start
-packet until the status beat has been taken and the histograms cleared again. It
+packet until the 70th ``clk`` edge after the edge that transfers the status beat. It
 tests the 13 SRAMs with March C- and a final element that writes zeros, then sends one status
 beat on ``m_axis`` with ``m_axis_tuser`` = 1 (bits 12:0 a fail flag for each memory, bit 13
 their OR). ``bist_done`` rises and ``bist_fail`` takes bit 13 in the cycle the status beat is

@@ -221,7 +221,8 @@ Literals sections
 Each section gives one packet holding the Zstandard literals section, header first. Byte i of
 the packet is in ``m_axis_tdata[8*(i%8)+7 : 8*(i%8)]`` of beat i/8. ``tkeep`` is 8'hFF on
 every beat but the last, which has its low (count) bits set. ``tuser`` is 0 and ``tlast`` marks
-the last beat. Sections leave in the order in which they arrived.
+the last beat. ``m_axis_tvalid`` can be low between beats of a packet. Sections leave in the
+order in which they arrived.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ Reset
 
 While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. They fall at once when
 ``rst_n`` falls, without waiting for a clock edge, so no beat is taken or offered during
-reset. ``bist_done`` and ``bist_fail`` are 0.
+reset. ``bist_done`` and ``bist_fail`` clear at the first ``clk`` edge after ``rst_n`` falls.
 
 A reset drops every section in flight:
 
@@ -334,7 +335,8 @@ A reset drops every section in flight:
 
 The reset is released at the second ``clk`` edge after ``rst_n`` rises (the third if
 ``rst_n`` rises close to an edge). The block then clears its
-histograms for 64 cycles, and ``s_axis_tready`` rises when the clear has ended. A beat offered
+histograms for 64 cycles, and ``s_axis_tready`` rises at the 70th ``clk`` edge after the
+release. A beat offered
 in the first cycle after the release waits until then and is taken normally. ``m_axis_tvalid``
 stays low until the first new section is ready.
 
@@ -357,10 +359,10 @@ Where requests meet
      - every section whose first beat came before the BIST start packet is built, encoded
        and sent normally, and the run starts only after the last of them has been sent
    * - BIST against later traffic
-     - ``s_axis_tready`` stays low from the BIST start packet's last beat until the status
-       packet has been taken on ``m_axis``, and then for the 64-cycle histogram clear that
-       follows that transfer. The input is
-       then taken up again with the configuration of the BIST start packet
+     - ``s_axis_tready`` stays low from the BIST start packet's last beat until the 70th
+       ``clk`` edge after the edge that transfers the status beat on ``m_axis`` (the 64-cycle
+       histogram clear follows that transfer). The input is then taken up again with the
+       configuration of the BIST start packet
    * - BIST result against a new start
      - the pins and every fail flag clear when the new start packet is taken, so a failing run
        after a passing one (or the reverse) shows only its own result
@@ -369,12 +371,13 @@ Where requests meet
    * - back-pressure on ``m_axis``
      - ``m_axis_tready`` may be low for any number of cycles in any pattern. No data is lost
        and the packets are the same byte for byte. When both literal halves are taken, the
-       block holds ``s_axis_tready`` low
+       block holds ``s_axis_tready`` low. Outside reset, the clear and a BIST run,
+       ``s_axis_tready`` is high while no section is in flight
    * - gaps on ``s_axis``
      - any pattern of ``s_axis_tvalid`` gives the same packets
    * - stream overflow
      - the section is sent raw, byte for byte as any raw section. Back-to-back overflowing
-       full sections come about every 2,480 cycles, like coded ones
+       full sections come at most every 2,600 cycles, like coded ones
    * - order
      - packets leave in the order of their sections. The BIST status packet takes the place
        of its start packet in that order
@@ -398,4 +401,5 @@ Integration notes
   abutting on the west edge) and the output stream budget is 500 ps (on ``m_axis_*``, the
   assembler a channel away on the east edge). Both clocks arrive at the southwest corner.
 * The sustained rate is one full coded section (8,192 literals) every 2,600 cycles at most,
-  with input offered every cycle and ``m_axis_tready`` held high.
+  for any literal data, and for any mix of full sections, coded or sent raw after an
+  overflow, with input offered every cycle and ``m_axis_tready`` held high.

@@ -895,8 +895,9 @@ raw reset, and these few flops stay off the scan chains.
 
 A reset drops every section in flight, including a packet partly taken on the input and a
 packet partly sent on the output. The packet partly sent ends without ``tlast``. After release
-the configuration is back to its reset values, ``bist_done`` and ``bist_fail`` are 0, and
-``s_axis_tready`` stays low until the histogram clear (64 cycles) has ended.
+the configuration is back to its reset values, and ``s_axis_tready`` rises at the 70th ``clk``
+edge after the release (the 64-cycle histogram clear and the handshake around it).
+``bist_done`` and ``bist_fail`` clear at the first ``clk`` edge after ``rst_n`` falls.
 
 Modes
 =====
