@@ -15,6 +15,9 @@ module tb_fecamp_hle;
   localparam int READY_AFTER_RESET = 66;
   localparam int READY_AFTER_BIST = 64;
 
+  // the specification's sustained rate of full sections
+  localparam real SECTION_CYCLES_MAX = 2600.0;
+
   // ports
   logic clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -138,6 +141,10 @@ module tb_fecamp_hle;
   int packet_beat = 0;
   longint packet_start [MAX_PACKETS];
   bit packet_full_coded [MAX_PACKETS];
+
+  // worst mean section period over the rate cases of a run
+  real worst_section_cycles = 0.0;
+  string worst_section_kind = "";
 
   // handshake stability
   bit previous_stalled = 1'b0;
@@ -459,25 +466,45 @@ module tb_fecamp_hle;
     wait_case_done();
   endtask
 
-  task automatic report_section_cycles();
-    longint total;
+  // Mean period of a case of full sections back to back. The two literal halves make the
+  // intervals between first output beats alternate short and long, so we take whole periods
+  // (an even number of intervals) from the third section on, once the pipeline has filled.
+  task automatic measure_section_cycles(string kind);
+    int first;
     int intervals;
-    int skip;
-    int full;
-    full = 0;
-    for (int i = 0; i < packet_count && i < MAX_PACKETS; i++) full += int'(packet_full_coded[i]);
-    skip = full >= 5 ? 2 : 1;
-    total = 0;
-    intervals = 0;
-    for (int i = skip; i + 1 < packet_count && i + 1 < MAX_PACKETS; i++) begin
-      if (packet_full_coded[i] && packet_full_coded[i + 1]) begin
-        total = total + (packet_start[i + 1] - packet_start[i]);
-        intervals = intervals + 1;
+    real mean;
+    string line;
+    first = 2;
+    for (int i = 0; i < packet_count && i < MAX_PACKETS; i++) begin
+      if (!packet_full_coded[i]) begin
+        fail($sformatf("output packet %0d is not a full section of kind %s", i, kind));
+        return;
       end
     end
-    if (intervals == 0) fail($sformatf("no interval between full coded sections (%0d full coded)", full));
-    $display("section intervals measured: %0d, after skipping %0d", intervals, skip);
-    if (!failed) $display("FIGURE section_cycles %0d", (total + longint'(intervals) / 2) / longint'(intervals));
+    intervals = (packet_count - 1 - first) / 2 * 2;
+    if (intervals < 2 || packet_count > MAX_PACKETS) begin
+      fail($sformatf("%0d full sections give no whole period after the second", packet_count));
+      return;
+    end
+    line = "";
+    for (int i = first; i < first + intervals; i++)
+      line = {line, $sformatf(" %0d", packet_start[i + 1] - packet_start[i])};
+    mean = real'(packet_start[first + intervals] - packet_start[first]) / real'(intervals);
+    $display("section intervals of %s, sections %0d to %0d:%s", case_name, first + 1, first + intervals + 1, line);
+    $display("FIGURE section_cycles_%s %0.1f", kind, mean);
+    if (mean > worst_section_cycles) begin
+      worst_section_cycles = mean;
+      worst_section_kind = kind;
+    end
+  endtask
+
+  // the slowest kind is the run's figure, held to the specification's rate
+  task automatic report_section_cycles();
+    if (failed) return;
+    $display("FIGURE section_cycles %0.1f", worst_section_cycles);
+    if (worst_section_cycles > SECTION_CYCLES_MAX)
+      fail($sformatf("full sections of kind %s come every %0.1f cycles, more than %0.0f",
+                     worst_section_kind, worst_section_cycles, SECTION_CYCLES_MAX));
   endtask
 
   // reset in the middle of an input packet, then a second case
@@ -635,6 +662,7 @@ module tb_fecamp_hle;
       case (test_name)
         "workload": begin
           play_case("workload");
+          measure_section_cycles("workload");
           report_section_cycles();
         end
         "hold_description": begin
