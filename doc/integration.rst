@@ -685,8 +685,8 @@ its drop analysis at the same places (``signoff/power_sources.toml``, nine point
 A VDD pin spans x from 2.4 to 4.0 um east of its bump's centre, and a VSS pin from 5.6 to
 4.0 um west of it, both over the full 16 um of the pad in y.
 
-Sign-off takes the power from the bench's power-virus run (``+test=workload``: full sections
-back to back with all 256 literals, every lane and SRAM busy) at SS in ``func``, with the
+Sign-off takes the power from the bench's power-virus case, which opens ``+test=workload``
+(full sections back to back with all 256 literals, every lane and SRAM busy), at SS in ``func``, with the
 SRAM powers of the specification added. The figures below are estimates, because the SRAM
 part rests on those figures and on the typical-only SRAM views.
 

@@ -251,9 +251,12 @@ With two halves the sustained period is
 
 which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 2,480 and
 2,505 cycles at W = 8 and 4 (run 04 in runs/), below the formula, which takes every stage
-whole. The specification's limit is 2,600 cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the mean number of
-cycles between the first output beats of consecutive full coded sections in steady state, with
-input offered every cycle and ``m_axis_tready`` held high.
+whole. The specification's limit is 2,600 cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the largest of the mean
+periods of four kinds of full section sent back to back, with input offered every cycle and
+``m_axis_tready`` held high: the workload, trees that need the length limit, 256 literals that
+code just under the raw size, and sections whose stream overflows. Each mean runs from the first
+output beat of the third section over an even number of intervals, because the two literal
+halves make consecutive intervals alternate short and long.
 
 A section that the builder turns raw skips the encode and costs little. A section whose stream
 overflows goes out raw after its encode. A section that goes out raw gives its literal half back
@@ -1218,8 +1221,8 @@ with signals and stay sparse over the standard cells, and dense only over the na
 
 The specification's limit is 3% per rail at 1.25 times the power-virus power. Static drop is
 linear in current, so this is 2.4% (15.1 mV of the SS corner's 0.63 V) at the simulated
-power-virus power. Power is taken at the SS corner from the workload run, which is the
-power virus, with the SRAM powers of the specification added (5.0 mW for each 256x256, 1.5 mW for each 64x64, 1.2 mW for each
+power-virus power. Power is taken at the SS corner from the workload case that opens the
+workload run, which is the power virus, with the SRAM powers of the specification added (5.0 mW for each 256x256, 1.5 mW for each 64x64, 1.2 mW for each
 256x32 and 3.0 mW for the 64x256, 33.8 mW in all). In run 07 this came to 101.3 mW: 20.0 mW
 in the standard cells, 47.5 mW of Liberty power in the macros (their clock pins) and the
 33.8 mW added. A regfile then draws 7.0 mW on 8.36 x 28 um, 47 uA/um², against about 1 uA/um² over

@@ -137,6 +137,91 @@ def sized_section(rng, length, low, high):
     raise RuntimeError("no section of that size found")
 
 
+def tree_depth(counts):
+    # depth of the two-queue tree before the length limit, built as the model builds it
+    leaves = sorted((c, s) for s, c in enumerate(counts) if c > 0)
+    weight = [c for c, _ in leaves]
+    parent = [-1] * len(leaves)
+    leaf_next = 0
+    node_next = len(leaves)
+    for _ in range(len(leaves) - 1):
+        picked = []
+        for _ in range(2):
+            if leaf_next < len(leaves) and (node_next >= len(weight) or weight[leaf_next] <= weight[node_next]):
+                picked.append(leaf_next)
+                leaf_next += 1
+            else:
+                picked.append(node_next)
+                node_next += 1
+        parent[picked[0]] = parent[picked[1]] = len(weight)
+        weight.append(weight[picked[0]] + weight[picked[1]])
+        parent.append(-1)
+    depth = [0] * len(weight)
+    for node in range(len(weight) - 2, -1, -1):
+        depth[node] = depth[parent[node]] + 1
+    return max(depth[:len(leaves)])
+
+
+def deep_tree_section(rng):
+    # 247 literals once each under seven skewed counts: 254 distinct, 14 deep before the limit
+    symbols = rng.sample(range(256), 254)
+    counts = [0] * 256
+    for symbol in symbols[:247]:
+        counts[symbol] = 1
+    for symbol, count in zip(symbols[247:], (177, 297, 499, 839, 1409, 2356, 2368)):
+        counts[symbol] = count
+    assert sum(counts) == FULL and tree_depth(counts) == 14
+    return from_counts(rng, counts)
+
+
+def near_raw_section(rng):
+    # All 256 literals at three count levels (about 19, 32 and 58) with a little noise, so the
+    # code holds 7, 8 and 9 bits and the section codes to about 8,086 bytes, under the raw 8,195.
+    while True:
+        long_codes = rng.randrange(66, 76)
+        counts = [19] * (2 * long_codes) + [32] * (256 - 3 * long_codes)
+        counts += [58] * long_codes
+        counts[-1] += FULL - sum(counts)
+        for _ in range(400):
+            source = rng.randrange(256)
+            if counts[source] > 1:
+                counts[source] -= 1
+                counts[rng.randrange(256)] += 1
+        rng.shuffle(counts)
+        literals = from_counts(rng, counts)
+        result = model.analyze_section(literals, 0)
+        if result.kind == "compressed" and 8076 <= len(result.data) <= 8096:
+            assert tree_depth(counts) <= model.MAX_CODE_LENGTH
+            return literals
+
+
+def deep_overflow_section(rng, quarter):
+    # 120 literals once each and 80 at 12 go into one quarter, whose stream then overflows.
+    # Four skewed counts make the tree 13 or 14 deep, so the length limit moves many leaves.
+    symbols = rng.sample(range(256), 256)
+    values = [1] * 120 + [12] * 80 + [177, 297, 499, 839]
+    common_total = FULL - sum(values)
+    common = [common_total // 52] * 52
+    common[0] += common_total - sum(common)
+    values += common
+    counts = [0] * 256
+    for symbol, count in zip(symbols, values):
+        counts[symbol] = count
+    assert tree_depth(counts) >= 13
+
+    dense = [s for s, c in zip(symbols[:200], values) for _ in range(c)]
+    others = [s for s, c in zip(symbols[200:], values[200:]) for _ in range(c)]
+    rng.shuffle(others)
+    fill = 2048 - len(dense)
+    dense += others[:fill]
+    others = others[fill:]
+    rng.shuffle(dense)
+    literals = bytes(others[:quarter * 2048] + dense + others[quarter * 2048:])
+    result = model.analyze_section(literals, 0)
+    assert result.reason == "overflow" and result.stream_bytes[quarter] > model.STREAM_CAPACITY
+    return literals
+
+
 def sections_of(rng, sections):
     beats = []
     for literals in sections:
@@ -316,6 +401,21 @@ def case_fse_weight_gaps(rng):
     return sections_of(rng, sections)
 
 
+def case_rate_deep_tree(rng):
+    # full sections whose trees need the length limit, back to back
+    return sections_of(rng, [deep_tree_section(rng) for _ in range(12)])
+
+
+def case_rate_near_raw(rng):
+    # full sections of 256 literals that code just under the raw size, back to back
+    return sections_of(rng, [near_raw_section(rng) for _ in range(12)])
+
+
+def case_rate_overflow(rng):
+    # full sections that overflow a stream and go out raw, back to back
+    return sections_of(rng, [deep_overflow_section(rng, index % 4) for index in range(12)])
+
+
 CASES = [
     ("workload", case_workload),
     ("dr1_overflow", case_dr1_overflow),
@@ -329,6 +429,9 @@ CASES = [
     ("rle", case_rle),
     ("bist", case_bist),
     ("fse_weight_gaps", case_fse_weight_gaps),
+    ("rate_deep_tree", case_rate_deep_tree),
+    ("rate_near_raw", case_rate_near_raw),
+    ("rate_overflow", case_rate_overflow),
 ]
 
 

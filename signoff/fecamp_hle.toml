@@ -97,3 +97,8 @@ max = 11.3
 [[goal]]
 figure = "macro_power_mw"
 max = 59.97
+
+# The workload run goes on with the rate cases after its workload case, which alone is
+# the power virus: power is taken up to that case's end.
+[power]
+to_ns = "workload_end_ns"

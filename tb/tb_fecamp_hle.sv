@@ -141,6 +141,7 @@ module tb_fecamp_hle;
   int packet_beat = 0;
   longint packet_start [MAX_PACKETS];
   bit packet_full_coded [MAX_PACKETS];
+  bit packet_full_raw [MAX_PACKETS];
 
   // worst mean section period over the rate cases of a run
   real worst_section_cycles = 0.0;
@@ -193,6 +194,11 @@ module tb_fecamp_hle;
 
   function automatic bit full_coded(logic [63:0] data);
     return data[1:0] == 2'd2 && header_length(data) == 8192;
+  endfunction
+
+  // a raw section of 8,192 literals has the three-byte header
+  function automatic bit full_raw(logic [63:0] data);
+    return data[1:0] == 2'd0 && data[3:2] == 2'd3 && int'(data[23:4]) == 8192;
   endfunction
 
   // monitor: handshakes, checks and the next offers
@@ -311,6 +317,7 @@ module tb_fecamp_hle;
         if (out_first && packet_count < MAX_PACKETS) begin
           packet_start[packet_count] = cycle;
           packet_full_coded[packet_count] = !expected[73] && full_coded(expected[63:0]);
+          packet_full_raw[packet_count] = !expected[73] && full_raw(expected[63:0]);
         end
         if (expected[72]) packet_count = packet_count + 1;
         if (expected[73]) bist_status_count = bist_status_count + 1;
@@ -469,14 +476,14 @@ module tb_fecamp_hle;
   // Mean period of a case of full sections back to back. The two literal halves make the
   // intervals between first output beats alternate short and long, so we take whole periods
   // (an even number of intervals) from the third section on, once the pipeline has filled.
-  task automatic measure_section_cycles(string kind);
+  task automatic measure_section_cycles(string kind, bit raw_sections);
     int first;
     int intervals;
     real mean;
     string line;
     first = 2;
     for (int i = 0; i < packet_count && i < MAX_PACKETS; i++) begin
-      if (!packet_full_coded[i]) begin
+      if (raw_sections ? !packet_full_raw[i] : !packet_full_coded[i]) begin
         fail($sformatf("output packet %0d is not a full section of kind %s", i, kind));
         return;
       end
@@ -660,9 +667,33 @@ module tb_fecamp_hle;
       play_case(only_case);
     end else begin
       case (test_name)
+        // The workload case comes first and alone sets the power window (workload_end_ns);
+        // the slow kinds of full section follow it.
         "workload": begin
           play_case("workload");
-          measure_section_cycles("workload");
+          measure_section_cycles("workload", 1'b0);
+          $display("FIGURE workload_end_ns %0d", longint'($time));
+          play_case("rate_deep_tree");
+          measure_section_cycles("deep_tree", 1'b0);
+          play_case("rate_near_raw");
+          measure_section_cycles("near_raw", 1'b0);
+          play_case("rate_overflow");
+          measure_section_cycles("overflow", 1'b1);
+          report_section_cycles();
+        end
+        "rate_deep_tree": begin
+          play_case("rate_deep_tree");
+          measure_section_cycles("deep_tree", 1'b0);
+          report_section_cycles();
+        end
+        "rate_near_raw": begin
+          play_case("rate_near_raw");
+          measure_section_cycles("near_raw", 1'b0);
+          report_section_cycles();
+        end
+        "rate_overflow": begin
+          play_case("rate_overflow");
+          measure_section_cycles("overflow", 1'b1);
           report_section_cycles();
         end
         "hold_description": begin
