@@ -287,7 +287,7 @@ content of the RTL, the constraints or the flow scripts changes.
 | folder | contents |
 |---|---|
 | `rtl/` | one module per file; `rtl/models/` holds the simulation models of the four SRAM types |
-| `tb/` | the self-checking top-level testbench (12 runs); it and `tests/cases/` are locked with the specification's limits |
+| `tb/` | the self-checking top-level testbench (12 runs) |
 | `model/` | the bit-exact reference model, its test and the case generator |
 | `tests/cases/` | generated inputs and expected outputs of the bench, and the bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func`, `shift` and `bist` |
