@@ -146,6 +146,7 @@ module tb_fecamp_hle;
   // worst mean section period over the rate cases of a run
   real worst_section_cycles = 0.0;
   string worst_section_kind = "";
+  string worst_section_case = "";
 
   // handshake stability
   bit previous_stalled = 1'b0;
@@ -502,6 +503,7 @@ module tb_fecamp_hle;
     if (mean > worst_section_cycles) begin
       worst_section_cycles = mean;
       worst_section_kind = kind;
+      worst_section_case = case_name;
     end
   endtask
 
@@ -509,9 +511,11 @@ module tb_fecamp_hle;
   task automatic report_section_cycles();
     if (failed) return;
     $display("FIGURE section_cycles %0.1f", worst_section_cycles);
-    if (worst_section_cycles > SECTION_CYCLES_MAX)
+    if (worst_section_cycles > SECTION_CYCLES_MAX) begin
+      case_name = worst_section_case;
       fail($sformatf("full sections of kind %s come every %0.1f cycles, more than %0.0f",
                      worst_section_kind, worst_section_cycles, SECTION_CYCLES_MAX));
+    end
   endtask
 
   // reset in the middle of an input packet, then a second case
