@@ -262,7 +262,9 @@ def simulate(arguments, runs, design, out):
     windows = {}
 
     def one_run(index):
-        plusargs = shlex.split(runs[index]) + [f"+period_ns={period_ns:g}"]
+        # The power virus is the workload case alone, as in sign-off's power window.
+        plusargs = shlex.split(runs[index]) + (["+workload_only"] if runs[index] == arguments.workload else [])
+        plusargs += [f"+period_ns={period_ns:g}"]
         log = os.path.join(out, f"run{index}.rtl.log")
         run_logged([binaries["rtl"]] + plusargs, log, 300)
         first, last, beats_in, beats_out, _ = read_window(log)

@@ -66,7 +66,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics of the database; estimated from placement if left out")
     parser.add_argument("--netlist", default="", help="netlist to simulate; written from the database if left out")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--workload", default="+test=workload")
+    # the workload case alone, as in sign-off's power window
+    parser.add_argument("--workload", default="+test=workload +workload_only")
     parser.add_argument("--out", default="build/power/estimate")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--reuse", action="store_true", help="use the netlist and activity file already in --out")

@@ -677,12 +677,16 @@ module tb_fecamp_hle;
           play_case("workload");
           measure_section_cycles("workload", 1'b0);
           $display("FIGURE workload_end_ns %0d", longint'($time));
-          play_case("rate_deep_tree");
-          measure_section_cycles("deep_tree", 1'b0);
-          play_case("rate_near_raw");
-          measure_section_cycles("near_raw", 1'b0);
-          play_case("rate_overflow");
-          measure_section_cycles("overflow", 1'b1);
+
+          // The own power checks take the workload case alone as the power virus.
+          if (!$test$plusargs("workload_only")) begin
+            play_case("rate_deep_tree");
+            measure_section_cycles("deep_tree", 1'b0);
+            play_case("rate_near_raw");
+            measure_section_cycles("near_raw", 1'b0);
+            play_case("rate_overflow");
+            measure_section_cycles("overflow", 1'b1);
+          end
           report_section_cycles();
         end
         "rate_deep_tree": begin
