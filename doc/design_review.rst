@@ -90,9 +90,13 @@ Findings
      - high
      - Runs sorted during the collect, three or four passes written back, the last pass
        streamed into the tree construction and again into the length assignment, lengths two
-       per cycle. The builder's bench measures about 960 cycles at width 8 and 1,024 at 4.
-     - ``+test=workload`` prints ``FIGURE section_cycles``: 2,505 at the chosen
-       ``SORT_WIDTH`` of 4 (run 04). The plan gives the schedule step by step
+       per cycle, node words read three ahead and the length limit one level a cycle. The
+       build takes 947 to 977 cycles at width 8 and 1,009 to 1,039 at 4 on the workload,
+       deep-tree and slow-limit sections (``runs/25_build_steps.sh``).
+     - ``+test=workload`` prints ``FIGURE section_cycles``, the slowest of the workload,
+       deep-tree, near-raw and overflowing kinds over whole periods, and fails above 2,600:
+       2,582.6 (deep tree) at the chosen ``SORT_WIDTH`` of 4 (run 25). The plan gives the
+       schedule step by step
    * - DR-9
      - A unit gate above a register-enable gate put two ICGs into the tree budget (178 to 209
        ps against 180), and unbalanced gated branches had given 84 ps of skew on this kit.

@@ -164,7 +164,16 @@ The workspace has one port, so a merge pass costs 32 reads and 32 writes whateve
 width. The builder sorts the 256 counts as (count, symbol) pairs into short runs while it
 collects them, merges the runs in passes written back to the other workspace bank, and
 streams the last pass straight into the two-queue tree construction. The same last pass is
-merged once more into the length assignment, so it is never written back.
+merged once more into the length assignment, so it is never written back. That second stream
+starts while the length limit runs, so the assignment finds its window full.
+
+The tree construction keeps two internal nodes at its head in registers, and the nodes behind
+them come in words of eight. Node words spill to the workspace and are read back three words
+ahead of the head, because merges of two nodes use up a word every four cycles and a read
+returns three cycles after it is issued. The length limit takes whole expansions of the
+deepest leaf above the limited level in one step. When no whole expansion fits, it expands
+that leaf in part, one level a cycle: the leaf splits, and its first half is expanded whole
+or left alone by one bit of the count of pairs left.
 
 ``SORT_WIDTH`` (W) sets the length of the runs formed on the way in. At W = 8 each word of
 four counts is sorted as it arrives and pairs of words are merged into runs of 8, then into
@@ -192,39 +201,51 @@ own registered copy of the cycle flag.
    * - Step
      - Cycles
    * - Collect and clear the four histograms, runs sorted and merged on the way in
-     - about 77
+     - 74
    * - Merge passes written back (four at W = 4, three at W = 8), 64 cycles each
-     - 256
-   * - Last pass streamed into tree construction (255 merges, one a cycle)
-     - about 255
+     - 261 (197 at W = 8)
+   * - Last pass streamed into tree construction (m - 1 merges, one a cycle)
+     - about m + 9, 265 for 256 distinct
    * - Depth histogram from the tree, two nodes a cycle
-     - about 132
+     - 132 for 254 to 256 distinct
    * - Length limit to 11 bits
-     - 1 to 40
+     - 1 to 4 for trees up to 12 deep, 26 for the deep-tree case, at most 39 found
    * - Lengths handed out along the last pass, two a cycle
-     - about 134
+     - 131 to 137
    * - Canonical codes and code table write (128 words)
-     - about 131
+     - 5 and 131
 
-.. list-table:: Build B of a full section (8,192 literals, 245 to 256 distinct), measured on
-   the builder's own bench
+.. list-table:: Build B of full sections (8,192 literals), from ``runs/25_build_steps.sh``
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - W
-     - B
-     - Sustained period P
-   * - 8
-     - 958 to 966
-     - 2,480 (``section_cycles``, bench)
-   * - 4
-     - 1,020 to 1,028
-     - 2,505 (``section_cycles``, bench)
+   * - Sections
+     - B at W = 4
+     - B at W = 8
+     - ``section_cycles`` kind
+   * - workload (all 256 literals, trees 11 or 12 deep)
+     - 1,009
+     - 947
+     - workload
+   * - deep tree (254 distinct, 14 deep before the limit)
+     - 1,026
+     - 964
+     - deep tree
+   * - slowest limits found by a search, 243 to 256 distinct
+     - 1,025 to 1,039
+     - 963 to 977
+     - none
+   * - 51 coded sections of five count shapes
+     - 752 to 1,021
+     - 690 to 959
+     - none
 
-The step figures are the builder's own counts and add up to about its measured total. The
-tree description is formed after the build, while the lanes encode, in at most about 1,100
-cycles, so it is not part of B. Both widths keep B under the 1,070 cycles that the period
-allows.
+The step figures are cycles per builder state of the same script, which counts the table
+write without the wait for the encode lanes to free the tables. The search for slow limits
+(``runs/25_limit_cases.py``) climbs on a model of the limit steps, which matched the plan's
+sequential limit on 13,946 random histograms deeper than 11. No worst case is proved. The tree
+description is formed after the build, while the lanes encode, in at most about 1,100 cycles,
+so it is not part of B.
 
 Throughput
 ----------
@@ -249,14 +270,41 @@ With two halves the sustained period is
 
    P = (2,048 + B + 2,080) / 2
 
-which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 2,480 and
-2,505 cycles at W = 8 and 4 (run 04 in runs/), below the formula, which takes every stage
-whole. The specification's limit is 2,600 cycles, so B must stay at or below 1,070. The figure ``section_cycles`` is the largest of the mean
-periods of four kinds of full section sent back to back, with input offered every cycle and
-``m_axis_tready`` held high: the workload, trees that need the length limit, 256 literals that
-code just under the raw size, and sections whose stream overflows. Each mean runs from the first
-output beat of the third section over an even number of intervals, because the two literal
-halves make consecutive intervals alternate short and long.
+which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 6 to 8 cycles
+more than the formula (2,576.2 at B = 1,009 and 2,582.6 at B = 1,026), so with the
+specification's limit of 2,600 cycles B must stay at or below about 1,055. The figure
+``section_cycles`` is the largest of the mean periods of four kinds of full section sent back
+to back, with input offered every cycle and ``m_axis_tready`` held high: the workload, trees
+that need the length limit, 256 literals that code just under the raw size, and sections whose
+stream overflows. Each mean runs from the first output beat of the third section over an even
+number of intervals, because the two literal halves make consecutive intervals alternate short
+and long.
+
+.. list-table:: Mean period of each kind (``+test=workload``, Verilator, the RTL of run 25)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - W = 4
+     - W = 8
+   * - workload
+     - 2,576.2
+     - 2,545.8
+   * - deep tree
+     - 2,582.6
+     - 2,551.5
+   * - near raw (8,079 to 8,096 bytes coded)
+     - 2,576.1
+     - 2,544.9
+   * - overflow, sent raw after the encode
+     - 2,582.0
+     - 2,551.0
+   * - ``section_cycles``
+     - 2,582.6
+     - 2,551.5
+
+The bench cannot set W, so the W = 8 column comes from a copy of the tree with the default
+changed.
 
 A section that the builder turns raw skips the encode and costs little. A section whose stream
 overflows goes out raw after its encode. A section that goes out raw gives its literal half back
@@ -265,7 +313,8 @@ the raw literals are still being sent. The input writes a word of that half only
 formatter has read it, and under back-pressure on ``m_axis`` it stalls behind the formatter's
 reads. Without this release an overflowing full section held its half through the output as
 well, and such sections came every (2,048 + B + 2,080 + 1,050) / 2 cycles, about 3,000 in
-simulation. With it they come about every 2,480 cycles, like coded ones.
+simulation. With it they come like coded ones, every 2,582.0 cycles at W = 4 on the bench's
+overflowing kind.
 
 Section encoding
 ================
@@ -1738,13 +1787,14 @@ The figures below were measured on the runs named in runs/.
      - Measured
    * - ``section_cycles`` at ``SORT_WIDTH`` = 4
      - ≤ 2,600
-     - 2,505 (bench, run 04)
+     - 2,582.6, the deep-tree kind (bench, run 25)
    * - overflowing full sections back to back
      - ≤ 2,600
-     - about 2,482 (simulation)
+     - 2,582.0 (bench's overflowing kind, run 25)
    * - build B at ``SORT_WIDTH`` = 4
-     - ≤ 1,070
-     - 1,020 to 1,028 (the builder's own bench)
+     - ≤ about 1,055
+     - 1,009 to 1,039 on the workload, deep-tree and slow-limit sections
+       (``runs/25_build_steps.sh``)
    * - synthesized cells
      - about 81,000
      - 74,596 with clock gating (runs 19 and 21; 75,494 in run 17); 80,518 at the frozen RTL (run 07)
