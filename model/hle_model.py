@@ -32,15 +32,8 @@ class OutBeat(NamedTuple):
 
 # Code lengths
 
-def code_lengths(counts: Sequence[int]) -> List[int]:
-    assert len(counts) == 256
-    leaves = sorted((c, s) for s, c in enumerate(counts) if c > 0)
-    lengths = [0] * 256
-    if len(leaves) < 2:
-        for _, s in leaves:
-            lengths[s] = 1
-        return lengths
-
+def depth_histogram(leaves: Sequence[tuple]) -> List[int]:
+    """Leaves per depth of the two-queue tree over (count, symbol) pairs sorted by count."""
     # two-queue construction; node ids below m are leaves
     m = len(leaves)
     weight = [c for c, _ in leaves]
@@ -64,7 +57,6 @@ def code_lengths(counts: Sequence[int]) -> List[int]:
         parent[picked[0]] = new_id
         parent[picked[1]] = new_id
 
-    # depth histogram
     depth = [0] * len(weight)
     for node in range(len(weight) - 2, -1, -1):
         depth[node] = depth[parent[node]] + 1
@@ -72,6 +64,22 @@ def code_lengths(counts: Sequence[int]) -> List[int]:
     nb = [0] * (max(max_depth, MAX_CODE_LENGTH) + 1)
     for leaf in range(m):
         nb[depth[leaf]] += 1
+    return nb
+
+
+def code_lengths(counts: Sequence[int]) -> List[int]:
+    assert len(counts) == 256
+    leaves = sorted((c, s) for s, c in enumerate(counts) if c > 0)
+    lengths = [0] * 256
+    if len(leaves) < 2:
+        for _, s in leaves:
+            lengths[s] = 1
+        return lengths
+    m = len(leaves)
+    nb = depth_histogram(leaves)
+    max_depth = len(nb) - 1
+    while nb[max_depth] == 0:
+        max_depth -= 1
 
     # length limit
     for i in range(max_depth, MAX_CODE_LENGTH, -1):

@@ -23,32 +23,10 @@ FULL = 8192
 
 
 def depth_histogram(counts):
-    # two-queue tree, as in the reference model
-    leaves = sorted(c for c in counts if c > 0)
-    m = len(leaves)
-    weight = list(leaves)
-    parent = [-1] * m
-    leaf_next, node_next = 0, m
-    for _ in range(m - 1):
-        picked = []
-        for _ in range(2):
-            take_leaf = leaf_next < m and (node_next >= len(weight) or weight[leaf_next] <= weight[node_next])
-            if take_leaf:
-                picked.append(leaf_next)
-                leaf_next += 1
-            else:
-                picked.append(node_next)
-                node_next += 1
-        weight.append(weight[picked[0]] + weight[picked[1]])
-        parent.append(-1)
-        parent[picked[0]] = parent[picked[1]] = len(weight) - 1
-    depth = [0] * len(weight)
-    for node in range(len(weight) - 2, -1, -1):
-        depth[node] = depth[parent[node]] + 1
-    histogram = [0] * 21
-    for leaf in range(m):
-        histogram[depth[leaf]] += 1
-    return histogram, max(depth[:m])
+    leaves = sorted((c, symbol) for symbol, c in enumerate(counts) if c > 0)
+    histogram = model.depth_histogram(leaves)
+    max_depth = max(depth for depth, number in enumerate(histogram) if number)
+    return histogram + [0] * (21 - len(histogram)), max_depth
 
 
 def plan_limit(histogram, max_depth):
