@@ -231,6 +231,14 @@ own registered copy of the cycle flag.
      - 1,026
      - 964
      - deep tree
+   * - near raw (256 distinct, no limit)
+     - 1,009
+     - 947
+     - near raw
+   * - overflowing (13 or 14 deep before the limit)
+     - 1,021
+     - 959
+     - overflow
    * - slowest limits found by a search, 243 to 256 distinct
      - 1,025 to 1,039
      - 963 to 977
