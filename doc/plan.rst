@@ -209,7 +209,7 @@ own registered copy of the cycle flag.
    * - Depth histogram from the tree, two nodes a cycle
      - 132 for 254 to 256 distinct
    * - Length limit to 11 bits
-     - 1 to 4 for trees up to 12 deep, 26 for the deep-tree case, at most 39 found
+     - 1 to 4 for trees up to 12 deep, 26 for the deep-tree case, 31 to 39 in the slow-limit search
    * - Lengths handed out along the last pass, two a cycle
      - 131 to 137
    * - Canonical codes and code table write (128 words)
@@ -251,7 +251,7 @@ own registered copy of the cycle flag.
 The step figures are cycles per builder state of the same script, which counts the table
 write without the wait for the encode lanes to free the tables. The search for slow limits
 (``runs/25_limit_cases.py``) climbs on a model of the limit steps, which matched the plan's
-sequential limit on 13,946 random histograms deeper than 11. No worst case is proved. The tree
+sequential limit on 13,958 random histograms deeper than 11, the longest of which took 53 cycles. No worst case is proved. The tree
 description is formed after the build, while the lanes encode, in at most about 1,100 cycles,
 so it is not part of B.
 

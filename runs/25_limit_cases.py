@@ -183,10 +183,10 @@ def check(trials, rng):
 
 
 def main(argv):
-    rng = random.Random(25)
     if "--check" in argv:
-        if not check(int(argv[argv.index("--check") + 1]), rng):
+        if not check(int(argv[argv.index("--check") + 1]), random.Random(2501)):
             return 1
+    rng = random.Random(25)
     slow = []
     for least in [250, 252, 254, 240, 245, 256, 256, 250]:
         counts, cycles = slow_limit_counts(rng, least)
