@@ -251,9 +251,9 @@ own registered copy of the cycle flag.
 The step figures are cycles per builder state of the same script, which counts the table
 write without the wait for the encode lanes to free the tables. The search for slow limits
 (``runs/25_limit_cases.py``) climbs on a model of the limit steps, which matched the plan's
-sequential limit on 13,958 random histograms deeper than 11, the longest of which took 53 cycles. No worst case is proved. The tree
-description is formed after the build, while the lanes encode, in at most about 1,100 cycles,
-so it is not part of B.
+sequential limit on 13,958 random histograms deeper than 11, the longest of which took 53
+cycles. No worst case is proved. The tree description is formed after the build, while the
+lanes encode, in at most about 1,100 cycles, so it is not part of B.
 
 Throughput
 ----------
