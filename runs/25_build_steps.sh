@@ -2,7 +2,8 @@
 # Cycles of each build step, per full section, at SORT_WIDTH 4 and 8 (trial script, not run by
 # the flow or CI). Usage, from the project's root: bash runs/25_build_steps.sh CASE...
 # A case is read from tests/cases, or from build/build_steps/cases when it is there (see
-# runs/25_limit_cases.py). Prints one line per coded build and the range of each step.
+# runs/25_limit_cases.py). Prints the range of each step over the coded builds, and the mean
+# period from the third section on when the case holds enough sections.
 set -euo pipefail
 root=$(pwd)
 work=$root/build/build_steps
@@ -39,5 +40,6 @@ ranges = " ".join(f"{s} {min(r[s] for r in rows)}-{max(r[s] for r in rows)}" for
 print(f"{sys.argv[2]} W={sys.argv[3]} builds {len(rows)}: {ranges} table(with waits) "
       f"{min(r['table'] for r in rows)}-{max(r['table'] for r in rows)} B {min(totals)}-{max(totals)}")
 PY
+    grep "^PERIOD" "$work/sim$width/$name.log" || true
   done
 done

@@ -20,6 +20,26 @@ module build_steps;
     end
     cycles[state]++;
   end
+
+  // first output beat of each packet, and the mean period from the third section on
+  longint cycle;
+  longint starts[$];
+  bit packet_first = 1'b1;
+
+  always @(posedge tb_fecamp_hle.clk) begin
+    cycle++;
+    if (tb_fecamp_hle.m_axis_tvalid && tb_fecamp_hle.m_axis_tready) begin
+      if (packet_first) starts.push_back(cycle);
+      packet_first = tb_fecamp_hle.m_axis_tlast;
+    end
+  end
+
+  final begin
+    automatic int intervals = (starts.size() - 3) / 2 * 2;
+    if (intervals >= 2)
+      $display("PERIOD %0.1f over %0d intervals from the third section",
+               real'(starts[2 + intervals] - starts[2]) / real'(intervals), intervals);
+  end
 endmodule
 
 // Behavioural stand-ins for the two kit cells that the RTL instantiates
