@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases (NAME.in, then NAME.out through the model)."""
 
+import functools
 import math
 import os
 import random
@@ -8,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hle_model as model  # noqa: E402
+import slow_limit  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 FULL = 8192
@@ -222,6 +224,13 @@ def deep_overflow_section(rng, quarter):
     return literals
 
 
+@functools.lru_cache(maxsize=1)
+def slow_limit_counts():
+    # The search draws from the seed of runs/25_limit_cases.py, so it finds the count vectors
+    # whose build steps run 25 counted. It takes seconds, so it runs once per process.
+    return [counts for counts, _ in slow_limit.slow_limit_sections(random.Random(25))]
+
+
 def sections_of(rng, sections):
     beats = []
     for literals in sections:
@@ -416,6 +425,12 @@ def case_rate_overflow(rng):
     return sections_of(rng, [deep_overflow_section(rng, index % 4) for index in range(12)])
 
 
+def case_rate_slow_limit(rng):
+    # the eight searched sections, then the first four again, back to back
+    slow = slow_limit_counts()
+    return sections_of(rng, [from_counts(rng, counts) for counts in slow + slow[:4]])
+
+
 CASES = [
     ("workload", case_workload),
     ("dr1_overflow", case_dr1_overflow),
@@ -432,6 +447,7 @@ CASES = [
     ("rate_deep_tree", case_rate_deep_tree),
     ("rate_near_raw", case_rate_near_raw),
     ("rate_overflow", case_rate_overflow),
+    ("rate_slow_limit", case_rate_slow_limit),
 ]
 
 

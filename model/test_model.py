@@ -349,7 +349,7 @@ def test_case_files_current(name):
 def test_cases_size():
     total = sum(os.path.getsize(os.path.join(make_cases.CASES_DIR, f))
                 for f in os.listdir(make_cases.CASES_DIR))
-    assert total < 3_000_000
+    assert total < 3_500_000
 
 
 def test_expect_command(tmp_path):
