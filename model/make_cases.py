@@ -224,13 +224,6 @@ def deep_overflow_section(rng, quarter):
     return literals
 
 
-@functools.lru_cache(maxsize=1)
-def slow_limit_counts():
-    # The search draws from the seed of runs/25_limit_cases.py, so it finds the count vectors
-    # whose build steps run 25 counted. It takes seconds, so it runs once per process.
-    return [counts for counts, _ in slow_limit.slow_limit_sections(random.Random(25))]
-
-
 def sections_of(rng, sections):
     beats = []
     for literals in sections:
@@ -425,10 +418,19 @@ def case_rate_overflow(rng):
     return sections_of(rng, [deep_overflow_section(rng, index % 4) for index in range(12)])
 
 
-def case_rate_slow_limit(rng):
+@functools.lru_cache(maxsize=1)
+def slow_limit_beats():
+    # The search and the literal order draw from the seed of runs/25_limit_cases.py, so the
+    # sections are exactly those whose build steps and period run 25 measured. The search takes
+    # seconds, so it runs once per process.
+    rng = random.Random(25)
+    slow = [counts for counts, _ in slow_limit.slow_limit_sections(rng)]
+    return tuple(sections_of(rng, [from_counts(rng, counts) for counts in slow + slow[:4]]))
+
+
+def case_rate_slow_limit(_rng):
     # the eight searched sections, then the first four again, back to back
-    slow = slow_limit_counts()
-    return sections_of(rng, [from_counts(rng, counts) for counts in slow + slow[:4]])
+    return list(slow_limit_beats())
 
 
 CASES = [
