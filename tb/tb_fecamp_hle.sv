@@ -686,6 +686,8 @@ module tb_fecamp_hle;
             measure_section_cycles("near_raw", 1'b0);
             play_case("rate_overflow");
             measure_section_cycles("overflow", 1'b1);
+            play_case("rate_slow_limit");
+            measure_section_cycles("slow_limit", 1'b0);
           end
           report_section_cycles();
         end
@@ -702,6 +704,11 @@ module tb_fecamp_hle;
         "rate_overflow": begin
           play_case("rate_overflow");
           measure_section_cycles("overflow", 1'b1);
+          report_section_cycles();
+        end
+        "rate_slow_limit": begin
+          play_case("rate_slow_limit");
+          measure_section_cycles("slow_limit", 1'b0);
           report_section_cycles();
         end
         "hold_description": begin
