@@ -242,7 +242,7 @@ own registered copy of the cycle flag.
    * - slowest limits found by a search, 243 to 256 distinct
      - 1,025 to 1,039
      - 963 to 977
-     - none
+     - slow limit
    * - 51 coded sections of five count shapes
      - 752 to 1,021
      - 690 to 959
@@ -281,12 +281,12 @@ With two halves the sustained period is
 which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 6 to 8 cycles
 more than the formula (2,576.2 at B = 1,009 and 2,582.6 at B = 1,026), so with the
 specification's limit of 2,600 cycles B must stay at or below about 1,055. The figure
-``section_cycles`` is the largest of the mean periods of four kinds of full section sent back
+``section_cycles`` is the largest of the mean periods of five kinds of full section sent back
 to back, with input offered every cycle and ``m_axis_tready`` held high: the workload, trees
-that need the length limit, 256 literals that code just under the raw size, and sections whose
-stream overflows. Each mean runs from the first output beat of the third section over an even
-number of intervals, because the two literal halves make consecutive intervals alternate short
-and long.
+that need the length limit, 256 literals that code just under the raw size, sections whose
+stream overflows, and the sections found by the search for slow limits. Each mean runs from
+the first output beat of the third section over an even number of intervals, because the two
+literal halves make consecutive intervals alternate short and long.
 
 .. list-table:: Mean period of each kind (``+test=workload``, Verilator, the RTL of run 25)
    :header-rows: 1
@@ -307,12 +307,16 @@ and long.
    * - overflow, sent raw after the encode
      - 2,582.0
      - 2,551.0
+   * - slow limit (limits of 31 to 39 cycles)
+     - 2,586.8
+     - 2,555.8
    * - ``section_cycles``
-     - 2,582.6
-     - 2,551.5
+     - 2,586.8
+     - 2,555.8
 
 The bench cannot set W, so the W = 8 column comes from a copy of the tree with the default
-changed.
+changed. The slow-limit figure at W = 8 is the period that ``runs/25_build_steps.sh`` prints for
+the same sections, taken over the same intervals.
 
 A section that the builder turns raw skips the encode and costs little. A section whose stream
 overflows goes out raw after its encode. A section that goes out raw gives its literal half back
