@@ -95,7 +95,7 @@ Findings
        deep-tree and slow-limit sections (``runs/25_build_steps.sh``).
      - ``+test=workload`` prints ``FIGURE section_cycles``, the slowest of the workload,
        deep-tree, near-raw and overflowing kinds over whole periods, and fails above 2,600:
-       2,582.6 (deep tree) at the chosen ``SORT_WIDTH`` of 4 (run 25). The plan gives the
+       2,586.8 (slow limit) at the chosen ``SORT_WIDTH`` of 4 (run 25). The plan gives the
        schedule step by step
    * - DR-9
      - A unit gate above a register-enable gate put two ICGs into the tree budget (178 to 209

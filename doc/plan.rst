@@ -250,9 +250,9 @@ own registered copy of the cycle flag.
 
 The step figures are cycles per builder state of the same script, which counts the table
 write without the wait for the encode lanes to free the tables. The search for slow limits
-(``runs/25_limit_cases.py``) climbs on a model of the limit steps, which matched the plan's
-sequential limit on 13,958 random histograms deeper than 11, the longest of which took 53
-cycles. No worst case is proved. The tree description is formed after the build, while the
+(``model/slow_limit.py``, run by ``runs/25_limit_cases.py``) climbs on a model of the limit
+steps, which matched the plan's sequential limit on 13,958 random histograms deeper than 11,
+the longest of which took 53 cycles. No worst case is proved. The tree description is formed after the build, while the
 lanes encode, in at most about 1,100 cycles, so it is not part of B.
 
 Throughput
@@ -278,9 +278,10 @@ With two halves the sustained period is
 
    P = (2,048 + B + 2,080) / 2
 
-which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 6 to 8 cycles
-more than the formula (2,576.2 at B = 1,009 and 2,582.6 at B = 1,026), so with the
-specification's limit of 2,600 cycles B must stay at or below about 1,055. The figure
+which gives 2,544 cycles at B = 960 and 2,576 at B = 1,024. The bench measures 3 to 8 cycles
+more than the formula (2,576.2 at B = 1,009, 2,582.6 at B = 1,026 and 2,586.8 at B = 1,025 to
+1,039), so with the specification's limit of 2,600 cycles B must stay at or below about
+1,055. The figure
 ``section_cycles`` is the largest of the mean periods of five kinds of full section sent back
 to back, with input offered every cycle and ``m_axis_tready`` held high: the workload, trees
 that need the length limit, 256 literals that code just under the raw size, sections whose
@@ -1799,7 +1800,7 @@ The figures below were measured on the runs named in runs/.
      - Measured
    * - ``section_cycles`` at ``SORT_WIDTH`` = 4
      - ≤ 2,600
-     - 2,582.6, the deep-tree kind (bench, run 25)
+     - 2,586.8, the slow-limit kind (bench, run 25)
    * - overflowing full sections back to back
      - ≤ 2,600
      - 2,582.0 (bench's overflowing kind, run 25)

@@ -31,8 +31,9 @@ whole or leaves it alone by one bit of the pairs left, one level a cycle, withou
 search (``limit_half``, ``walk_pairs``). The length assignment's stream starts while the limit
 runs, so the assignment finds its window full. The RTL is ``03da781`` and ``504c860``.
 
-A Python model of the new limit steps (``runs/25_limit_cases.py --check 30000``) matched the
-plan's sequential limit on 13,958 random histograms deeper than 11. Every bench run passes at
+A Python model of the new limit steps (``model/slow_limit.py``, checked by
+``runs/25_limit_cases.py --check 30000``) matched the plan's sequential limit on 13,958 random
+histograms deeper than 11. Every bench run passes at
 ``SORT_WIDTH`` 4 and 8 (Verilator, the width changed in a copy of the tree).
 
 .. list-table:: Cycles per build step at ``SORT_WIDTH`` 4 (``runs/25_build_steps.sh``)
@@ -122,16 +123,22 @@ cycles and not its wait for the encode lanes.
      - 2,582.0
      - 2,564.1
      - 2,551.0
+   * - slow limit
+     - **2,608.4**
+     - 2,586.8
+     - 2,577.5
+     - 2,555.8
 
-The slow-limit search's sections, run back to back outside the bench, came every 2,608.4
-cycles before and 2,586.8 after at W = 4.
+The slow-limit kind (``rate_slow_limit``) holds the sections of the search, which climbs on
+the new limit steps, so it was added after the fix. Its "before" figures come from
+``runs/25_build_steps.sh`` on commit ``793c46e``, the others from the bench.
 
 Not checked
 -----------
 
 * No worst case of B is proved. The search climbs on a model of the limit steps and on the
   count shapes it draws; the tree construction's stalls are not modelled.
-* The bench measures 6 to 8 cycles more per section than the period formula, so the bound on
+* The bench measures 3 to 8 cycles more per section than the period formula, so the bound on
   B is about 1,055, not 1,070. The largest B measured is 1,039.
 * The width 8 figures come from a copy of the tree with the default changed, since the bench
   cannot set a parameter.
