@@ -507,6 +507,14 @@ module tb_fecamp_hle;
     end
   endtask
 
+  // full sections of one kind back to back; the overflowing kind goes out raw
+  localparam string RATE_CASES[4] = '{"rate_deep_tree", "rate_near_raw", "rate_overflow", "rate_slow_limit"};
+
+  task automatic play_rate_case(string name);
+    play_case(name);
+    measure_section_cycles(name.substr(5, name.len() - 1), name == "rate_overflow");
+  endtask
+
   // the slowest kind is the run's figure, held to the specification's rate
   task automatic report_section_cycles();
     if (failed) return;
@@ -680,35 +688,12 @@ module tb_fecamp_hle;
 
           // The own power checks take the workload case alone as the power virus.
           if (!$test$plusargs("workload_only")) begin
-            play_case("rate_deep_tree");
-            measure_section_cycles("deep_tree", 1'b0);
-            play_case("rate_near_raw");
-            measure_section_cycles("near_raw", 1'b0);
-            play_case("rate_overflow");
-            measure_section_cycles("overflow", 1'b1);
-            play_case("rate_slow_limit");
-            measure_section_cycles("slow_limit", 1'b0);
+            foreach (RATE_CASES[i]) play_rate_case(RATE_CASES[i]);
           end
           report_section_cycles();
         end
-        "rate_deep_tree": begin
-          play_case("rate_deep_tree");
-          measure_section_cycles("deep_tree", 1'b0);
-          report_section_cycles();
-        end
-        "rate_near_raw": begin
-          play_case("rate_near_raw");
-          measure_section_cycles("near_raw", 1'b0);
-          report_section_cycles();
-        end
-        "rate_overflow": begin
-          play_case("rate_overflow");
-          measure_section_cycles("overflow", 1'b1);
-          report_section_cycles();
-        end
-        "rate_slow_limit": begin
-          play_case("rate_slow_limit");
-          measure_section_cycles("slow_limit", 1'b0);
+        "rate_deep_tree", "rate_near_raw", "rate_overflow", "rate_slow_limit": begin
+          play_rate_case(test_name);
           report_section_cycles();
         end
         "hold_description": begin
