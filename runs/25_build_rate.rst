@@ -133,8 +133,86 @@ The slow-limit kind (``rate_slow_limit``) holds the sections of the search, whic
 the new limit steps, so it was added after the fix. Its "before" figures come from
 ``runs/25_build_steps.sh`` on commit ``793c46e``, the others from the bench.
 
+Layout run
+----------
+
+Run 25 was ``make signoff JOBS=13`` from a clean checkout of ``504c860`` with an empty build
+folder, moved during the flow to ``a5f8bd5`` and later commits, which change no flow input
+(RTL, constraints, flow scripts, Makefile) and bring the bench's rate kinds and the own power
+checks' ``+workload_only`` to the sign-off run. It is the first full run of the tree stage's
+feed buffers (``0a2b96d``). Synthesis gave 74,644 cells (release 1.1: 74,596). The tree stage
+took 63.6 minutes and moved all 17 macro gates, 15 through a feed buffer. Setup was -27.5 ps
+after the tree stage's repair and -3.0 ps after global routing (0 overflow), on the length
+limit's registers (``limit_batch``, ``depth_count``). The engineering change split 5 clock
+nets (the worst ``clknet_leaf_12_core_clk`` at 79.7 ps at TT), both rounds routed to 0
+violations without DRT-1231, and the leakage recovery needed 42 of its 50 rounds in its second
+step. The flow took 3 h 53 min to the GDS.
+
+.. image:: 25_final.png
+
+Sign-off gives ``SIGNOFF FAIL``: 26 checks pass, and ``electrical`` and ``goals`` fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 25
+     - Release 1.1 (run 21)
+   * - setup, worst of every mode and corner
+     - +6.6 ps
+     - +2.6 ps
+   * - hold
+     - +10.5 ps
+     - +9.8 ps
+   * - data slew over 320 ps
+     - **16, 45 and 69 pins at SS, TT and FF**, one net
+     - none
+   * - clock slew, sign-off
+     - 52.0 ps
+     - 51.3 ps
+   * - port skew, sign-off
+     - 36.8 ps
+     - 35.3 ps (run 24)
+   * - drop
+     - 1.48%
+     - 1.36%
+   * - power, workload at SS
+     - **71.24 mW** (goal 71.2), standard cells 11.24 mW
+     - 70.3 mW, standard cells 10.39 mW
+   * - macros
+     - **60.000 mW** (goal 59.97)
+     - 59.963 mW
+   * - placed cells, utilization
+     - 82,026, 54.6%
+     - 81,714, 54.2%
+   * - ``section_cycles``
+     - 2,586.8
+     - 2,505 (old measurement)
+
+The slew fails on one net: the BUFx24 ``place12128`` drives 149 AO21x2 loads in the table
+builder, and its farthest loads reach 363.5 ps at FF from wire resistance while the driver's
+own slew is 19 ps. The power goals miss because the clock network draws 4.77 mW against 4.06
+mW in release 1.1 (feed buffers and split clock nets), and because the macros' power, whose
+energy per section is unchanged, rises with the rate. Both are listed in ``signoff/pending``.
+
+The own checks pass except ``clock_tree``. Extracted, the insertion delay is 341.8 ps at SS
+and 249.2 ps at FF, the trunk 132.2 ps, the skew **82.1 ps** at SS (limit 80; release 1.1:
+66.9 ps) and the SRAM offset **55.2 ps** at SS and 45.8 ps at FF. The feed buffers, which
+gave 29.8 ps on placement parasitics in the trial on run 23's placement, leave ``u_lit_buf0``
+at 55.2 ps and the pins of ``u_hist1`` and ``u_lit_buf1`` 34 ps before their drivers. Hold
+cells 7,573 (163 at SRAM inputs), SLVT 3.8%. The power virus draws 10.794 mW against at most
+9.476 mW for the other 11 runs (``checks/power_runs.py``, the workload case alone).
+
+Run 25 is not a release. The release stays 1.1 (run 21, ``bf56dfe``), whose builder misses the
+rate on deep-tree sections.
+
 Not checked
 -----------
+
+* No change on the routed database was made for the slew net before this record, and the
+  engineering change's own repair did not see it; why was not traced.
+* The release run (``signoff run --release``) was not made, since sign-off fails.
 
 * No worst case of B is proved. The search climbs on a model of the limit steps and on the
   count shapes it draws; the tree construction's stalls are not modelled.

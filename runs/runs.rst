@@ -20,7 +20,10 @@ met. Run 22 is no release: the tree stage of ``8ddfa5d`` on a copy of run 21's p
 database, taken through routing and sign-off. Run 23, a clean checkout of ``42e4126``, was
 stopped after its tree stage and has no row: its ``4_cts.odb`` is the baseline of run 24's
 trials (`run 24 <24_macro_gates.rst>`_). Run 24 is no release: a clean checkout of
-``cfccf63`` with the macro gate step, through sign-off and the release run.
+``cfccf63`` with the macro gate step, through sign-off and the release run. Run 25 is no
+release: a clean checkout of ``504c860``, the mended table builder with the tree stage's feed
+buffers, through sign-off, which fails on one data net's slew and the power goals
+(`run 25 <25_build_rate.rst>`_).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +230,14 @@ trials (`run 24 <24_macro_gates.rst>`_). Run 24 is no release: a clean checkout 
      - +9.9
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,764 (cells 11,695)
+   * - `25 <25_build_rate.rst>`_
+     - ``504c860`` from a clean checkout, empty build folder, moved during the flow to
+       ``a5f8bd5`` and later commits (no flow input changed; the mended table builder and the
+       tree stage's feed buffers)
+     - GDS and the full sign-off run: SIGNOFF FAIL (``electrical``: one data net over 320 ps;
+       ``goals``: power 71.24 mW, macros 60.00 mW)
+     - +6.6
+     - 0
+     - +10.5
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,754 (cells 11,685)

@@ -21,7 +21,9 @@ The RTL is frozen at commit `347269f`. The core outline, 253.206 x 194.940 um, f
 53% utilization of that RTL's synthesized cells plus the macros at an aspect of at most 1.3
 (derived in [doc/plan.rst](doc/plan.rst), section Floorplan) and is set in
 `flow/floorplan.tcl`. After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+finding or a failing test, named in its commit message. The table builder changed in `03da781`
+and `504c860`, because full sections with a deep tree came every 2,627 cycles against the
+specification's 2,600 ([runs/25_build_rate.rst](runs/25_build_rate.rst)).
 
 ## Targets and results
 
@@ -33,41 +35,51 @@ gives the detail), so the run and its views are named by `bf56dfe`. It cuts the
 standard-cell power by 21.5% against release 1.0 and passes sign-off (`SIGNOFF PASS`, 28
 checks with this release's power goals; 29 in the release run). One own target is missed
 and stands in [signoff/pending](signoff/pending): the SRAM clock pins against their drivers,
-missed in 1.0 as well. Release 1.1 is therefore not fully signed off against the plan.
+missed in 1.0 as well. Release 1.1 is therefore not fully signed off against the plan. The
+bench of this checkout also shows that release 1.1's table builder misses the sustained rate:
+full sections with a deep tree come every 2,627.1 cycles against 2,600, where the old
+measurement had read 2,505 on the workload alone.
 
-Release 1.1 builds from `bf56dfe`: the tree stage and the leakage recovery on `main` are
-newer (runs 22 and 24, below; run 24 passes sign-off but its SRAM offset and skew are worse
-than release 1.1's, so it does not replace it, and `main`'s tree stage has changed again
-since, without a full run). Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
+`main` holds the mended table builder (`03da781`, `504c860`). Run 25
+([runs/25_build_rate.rst](runs/25_build_rate.rst)), `make signoff JOBS=13` from a clean
+checkout of `504c860` moved during the flow to later commits that change no flow input, laid
+it out with `main`'s tree stage (feed buffers since `0a2b96d`). Sign-off fails
+(`SIGNOFF FAIL`, 26 checks pass): one data net in the table builder is over the 320 ps slew
+limit, and the power goals miss (71.24 mW against 71.2, the macros 60.000 mW against 59.97).
+The own clock check fails on skew (82.1 ps) and the SRAM offset (55.2 ps). These stand in
+[signoff/pending](signoff/pending), so run 25 is no release and nothing newer than release 1.1
+is signed off. Release 1.1 builds from `bf56dfe`; runs 22, 24 and 25 are newer trees of
+`main` (run 24 passes sign-off but its SRAM offset and skew are worse than release 1.1's).
+Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
 `make signoff` from a clean checkout of `dc5912a`; that commit still builds it. Run 19 (`65db7fb`,
 [runs/19_release.rst](runs/19_release.rst)) was the first release 1.1 and missed the port
 registers, which run 21 meets. Every figure in the table comes from the named run unless the
 row names another source. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | specification | release 1.0 (run 17) | release 1.1 (run 21) |
-|---|---|---|---|
-| clock | 1.0 GHz, setup slack 0 or more | +3.1 ps | +2.6 ps, worst of every mode and corner (sign-off) |
-| hold | 0 ps or more at every corner | +3.9 ps | +9.8 ps, worst of every mode and corner (sign-off) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over; worst clock pin 51.9 ps at TT | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT |
-| `section_cycles` (full coded sections back to back) | at most 2,600 | 2,505 | 2,505 (sign-off's bench figure) |
-| full sections that overflow a stream, back to back | at most 2,600 | about 2,482 (simulation of the review case F-2, `dd8fcc1`) | not measured again |
-| cells | about 50,000 (limit 100,000) | 75,494 at synthesis, 81,738 routed | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) |
-| outline | aspect at most 1.3, 53% utilization | 253.206 x 194.940 um core, 54.1% routed | the same core, 54.2% routed |
-| insertion delay | at most 350 ps | 332.4 ps at SS, 237.5 ps at FF | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) |
-| skew, SRAM clock pins included | at most 80 ps | 75.3 ps at SS, 60.3 ps at FF | 66.9 ps at SS, 53.0 ps at FF |
-| SRAM clock pins against the registers that drive them | within 20 ps | **54.7 ps** at SS, **41.4 ps** at FF | **59.0 ps** at SS, **41.2 ps** at FF |
-| port registers against their mean arrival | within 30 ps | 22.6, 25.2 and 27.1 ps at SS, TT and FF | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) |
-| SLVT share | at most 35% of cells | 6.3% | 2.7% (LVT 35.5%, RVT 61.8%) |
-| scan | 16 chains within one flop | 15 chains of 820 and one of 821 | 14 chains of 820 and two of 821, shifted through on the final netlist |
-| hold delay cells | about 6,000 | 7,422, of them 127 at SRAM inputs | 7,526, of them 200 at SRAM inputs |
-| IR drop | at most 2.4% at simulated power | 1.37% on VDD, 1.36% on VSS | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) |
-| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 73.2 mW, standard cells 13.2 mW | 70.3 mW, standard cells 10.4 mW (estimate) |
-| routing, DRC, LVS | clean | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) |
-| gate-level simulation, equivalence | passing | pass | pass; every bench run on the final netlist from four starts, the BIST runs among them |
-| netlist against RTL (`rtl`) | proved | proved | proved (sign-off's `rtl` on the final netlist) |
-| clock gating | register banks and SRAM clocks gated, one ICG level | 11,493 of 13,125 registers, 17 of 17 SRAM pins | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) |
-| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | pass | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) |
-| power virus | draws the most standard-cell power of the bench runs | 12.76 mW against at most 11.28 mW | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) |
+| target | specification | release 1.1 (run 21) | run 25 (`main`, not signed off) |
+| --- | --- | --- | --- |
+| clock | 1.0 GHz, setup slack 0 or more | +2.6 ps, worst of every mode and corner (sign-off) | +6.6 ps (sign-off) |
+| hold | 0 ps or more at every corner | +9.8 ps, worst of every mode and corner (sign-off) | +10.5 ps (sign-off) |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT | **one data net over 320 ps: 16, 45 and 69 pins at SS, TT and FF, worst 363.5 ps** (sign-off's `electrical`); worst clock pin 52.0 ps |
+| `section_cycles` (full coded sections back to back) | at most 2,600 | **2,627.1** on the deep-tree kind, workload 2,580.0 (this bench on release 1.1's RTL; sign-off read 2,505, the old figure) | 2,586.8, the slow-limit kind (sign-off's bench figure; workload 2,576.2) |
+| full sections that overflow a stream, back to back | at most 2,600 | 2,595.0 (this bench on release 1.1's RTL) | 2,582.0 (the bench's overflowing kind) |
+| cells | about 50,000 (limit 100,000) | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) | 74,644 at synthesis, 82,026 routed |
+| outline | aspect at most 1.3, 53% utilization | the same core, 54.2% routed | the same core, 54.2% routed |
+| insertion delay | at most 350 ps | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) | 341.8 ps at SS, 249.2 ps at FF (own check, extracted) |
+| skew, SRAM clock pins included | at most 80 ps | 66.9 ps at SS, 53.0 ps at FF | **82.1 ps** at SS, 69.9 ps at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **59.0 ps** at SS, **41.2 ps** at FF | **55.2 ps** at SS, **45.8 ps** at FF |
+| port registers against their mean arrival | within 30 ps | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) | sign-off's port skew 36.8 ps; the own figure was not read |
+| SLVT share | at most 35% of cells | 2.7% (LVT 35.5%, RVT 61.8%) | 3.8% |
+| scan | 16 chains within one flop | 14 chains of 820 and two of 821, shifted through on the final netlist | 16 chains shifted through on the final netlist (own check) |
+| hold delay cells | about 6,000 | 7,526, of them 200 at SRAM inputs | 7,573, of them 163 at SRAM inputs |
+| IR drop | at most 2.4% at simulated power | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) | 1.48% at 71.2 mW (sign-off, estimate) |
+| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 70.3 mW, standard cells 10.4 mW (estimate) | **71.24 mW**, standard cells 11.24 mW (estimate) |
+| routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass |
+| gate-level simulation, equivalence | passing | pass; every bench run on the final netlist from four starts, the BIST runs among them | pass (sign-off's `gatesim` and `equiv`) |
+| netlist against RTL (`rtl`) | proved | proved (sign-off's `rtl` on the final netlist) | proved (sign-off's `rtl`) |
+| clock gating | register banks and SRAM clocks gated, one ICG level | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) | 12,500 of 13,249 registers and 17 of 17 SRAM pins (floorplan check in CI), one ICG level |
+| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) | 12 runs pass; lines 99.1%, branches 98.3%, mutants 27 of 30 and 18 of 20 |
+| power virus | draws the most standard-cell power of the bench runs | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) | 10.79 mW against at most 9.48 mW for the other 11 runs (own check, run 25's parasitics, estimate) |
 
 Misses are in bold.
 
@@ -138,6 +150,19 @@ so release 1.1 is not fully signed off against the plan. Closed in this release:
 
 Open:
 
+- Run 25, the mended builder on `main`, fails sign-off on one data net and the power goals
+  (see above and [runs/25_build_rate.rst](runs/25_build_rate.rst)). The net is the BUFx24
+  `place12128` with 149 loads in the table builder, whose farthest loads reach 363.5 ps at FF
+  from wire resistance; the engineering change's repair did not split it, and no change on
+  the routed database was made for it. The clock network draws 4.77 mW against 4.06 mW in
+  release 1.1, with the tree stage's 15 feed buffers and 5 clock nets split by the change.
+  The macros draw 60.000 mW because the same accesses come 0.15% faster.
+- The feed buffers, judged on placement parasitics at 29.8 ps of SRAM offset, read 55.2 ps
+  at SS extracted in run 25, with three SRAM pins 34 ps before their drivers, and the skew
+  rose to 82.1 ps at SS.
+- The sustained rate rests on the bench's five kinds of full section and on a search for
+  slow length limits. No worst case of the build is proved; the slowest kind found comes
+  every 2,586.8 cycles.
 - Against release 1.0, three figures of release 1.1 are worse, though setup still meets its
   limit: setup slack +2.6 ps against +3.1 ps, the SRAM offset 59.0 ps at SS against 54.7 ps
   (both missed; at FF 41.2 against 41.4 ps), and 7,526 hold delay cells against 7,422 (both
@@ -184,7 +209,7 @@ Open:
   levels where the plan asks for one or two. `s_axis_tready` and `m_axis_tvalid` leave their
   flops through one inverter. The plan (section Sizes and margins) gives the reason and
   run 07's slack at SS, at least 94.7 ps on these paths.
-- Five mutants survive in run 21 (as in run 19), within the bars, and one is set aside by sign-off without
+- Five mutants survive in run 21 (as in run 19, and the same five in run 25), within the bars, and one is set aside by sign-off without
   proof (an empty raw section's formatter segment). Each survivor is argued below to change nothing at
   the ports that the bench can reach. This is reasoning, and none of it was proved. Run 17's
   sixth survivor, a lost reset of one `split_finish` copy, is proved equivalent by sign-off in
@@ -193,8 +218,8 @@ Open:
     hold the same count and the two literals of one even pair, so they sit next to each other
     in one run and can meet only at unit 7 (the resident's last key against the new block's
     first), never at unit 5.
-  - The assign walk's `list_valid0` held at 1 is hidden because the walk always follows the
-    limit stage, which sets `list_position` to 0, and steps by two. The second leaf therefore
+  - The assign walk's `list_valid0` held at 1 is hidden because the depth walk sets
+    `list_position` to 0 before the assignment, which steps by two. The second leaf therefore
     always lies in the first window word, and `list_ok1` repeats `list_valid0`.
   - With `pair_request` held high in the encoder phase, the description reloads the same
     weight pair in every stage of a step. The pair index changes only when a step ends, and
@@ -288,7 +313,7 @@ content of the RTL, the constraints or the flow scripts changes.
 |---|---|
 | `rtl/` | one module per file; `rtl/models/` holds the simulation models of the four SRAM types |
 | `tb/` | the self-checking top-level testbench (12 runs) |
-| `model/` | the bit-exact reference model, its test and the case generator |
+| `model/` | the bit-exact reference model, its test, the case generator and the search for slow length limits |
 | `tests/cases/` | generated inputs and expected outputs of the bench, and the bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func`, `shift` and `bist` |
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, power grid, scan swap and stitching, clock tree, placement checks |
