@@ -203,6 +203,7 @@ gave 29.8 ps on placement parasitics in the trial on run 23's placement, leave `
 at 55.2 ps and the pins of ``u_hist1`` and ``u_lit_buf1`` 34 ps before their drivers. Hold
 cells 7,573 (163 at SRAM inputs), SLVT 3.8%. The power virus draws 10.794 mW against at most
 9.476 mW for the other 11 runs (``checks/power_runs.py``, the workload case alone).
+``make bad-inputs``, run after the own checks had ended, caught all 20 bad inputs.
 
 Run 25 is not a release. The release stays 1.1 (run 21, ``bf56dfe``), whose builder misses the
 rate on deep-tree sections.
