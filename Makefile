@@ -87,7 +87,8 @@ eco: route
 # The change runs in two rounds, each in sessions of its own: the extraction
 # of the routed database, the repair (round 1 also splits the clock nets that
 # eco_clock_slew.tcl lists, in a session with the typical Liberty and the
-# timer views of checks/timing_session.tcl) and the routing. Round 2 repairs
+# timer views of checks/timing_session.tcl; both rounds split each data net of
+# more than 100 loads) and the routing. Round 2 repairs
 # what round 1's extracted wires show. A last session swaps thresholds on the
 # extracted wires of round 2, and one more raises the thresholds of cells off
 # the critical paths on the same wires to recover leakage. Routing runs in a
@@ -105,7 +106,7 @@ ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	  test $$attempt -lt 3 || { echo "engineering change: routing still stopped after three attempts"; exit 1; }; \
 	done
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl \
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/name_check.tcl \
 		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/eco_common.tcl flow/eco_spef_filter.py \
 		checks/timing_session.tcl
 	ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco_extract,5_4_eco_extract)

@@ -159,6 +159,83 @@ foreach line $lines {
 global_connect
 step_done clock_slew
 
+# Data nets of more than 100 loads
+# Each such net is cut into groups of at most 50 loads along the longer side
+# of their bounding box, and each group gets a BUFx16f of its own, placed at
+# its centre and fed from the net. The slew on such a net comes from its wire,
+# which repair_design does not mend: it can only size the driver, and it
+# judges the net's new branches on estimates. Run 25's net12127 (the BUFx24
+# place12128 with 149 AO21x2 loads in the table builder) read 365 ps after
+# round 2's repair_design, against 320, with the driver's own slew at 19 ps;
+# no other net of that database had more than 99 loads.
+set ::fanout_limit 100
+set ::fanout_group 50
+set ::fanout_cell BUFx16f_ASAP7_75t_L
+set ::fanout_buffers 0
+proc split_fanout_net {block net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap load [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads] {lindex $load 0}]
+  set groups [expr {([llength $sorted] + $::fanout_group - 1) / $::fanout_group}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  set master [[ord::get_db] findMaster $::fanout_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 75 "fanout buffer cell $::fanout_cell not found"
+  }
+  set counts {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lrange $sorted $first [expr {$first + $size - 1}]]
+    set name eco_fanout_buffer_$::fanout_buffers
+    set net_name eco_fanout_$::fanout_buffers
+    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+      utl::error FLW 76 "fanout buffer $name or its net is in the database already"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block $net_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    place_at $buffer [centre_of $group]
+    dict set ::eco_estimated $net_name 1
+    lappend counts [llength $group]
+    incr ::fanout_buffers
+  }
+  dict set ::eco_estimated [$net getName] 1
+  return $counts
+}
+set fanout_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $::fanout_limit} {
+    lappend fanout_nets $net
+  }
+}
+foreach net $fanout_nets {
+  set counts [split_fanout_net $block $net]
+  utl::report "ECO: data net [$net getName] with [tcl::mathop::+ {*}$counts] loads split by [llength $counts] buffers into groups of [join $counts {, }]"
+}
+global_connect
+source [file join [file dirname [info script]] name_check.tcl]
+step_done fanout
+
 # Clock trunk rule
 # The tree stage gives the trunk double width on M6 and M7 (64 nm), which the
 # kit's width table (32, 160, 288, ... nm) leaves out and the design rules
