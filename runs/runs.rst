@@ -23,7 +23,9 @@ trials (`run 24 <24_macro_gates.rst>`_). Run 24 is no release: a clean checkout 
 ``cfccf63`` with the macro gate step, through sign-off and the release run. Run 25 is no
 release: a clean checkout of ``504c860``, the mended table builder with the tree stage's feed
 buffers, through sign-off, which fails on one data net's slew and the power goals
-(`run 25 <25_build_rate.rst>`_).
+(`run 25 <25_build_rate.rst>`_). Run 26 is no release: run 25's build folder up to the routed
+database, with the engineering change of ``c892f72``, which splits that net, then the GDS,
+sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_).
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,13 @@ buffers, through sign-off, which fails on one data net's slew and the power goal
      - +10.5
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,754 (cells 11,685)
+   * - `26 <26_eco_fanout.rst>`_
+     - ``504c860`` as in run 25 up to the routed database (run 25's build folder); the
+       engineering change and later from a clean checkout of ``c892f72``
+     - GDS and the full sign-off run: every check passes but ``goals`` (power 71.25 mW,
+       macros 60.00 mW, both in ``signoff/pending``)
+     - +5.3
+     - 0
+     - +10.5
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,755 (cells 11,686)

@@ -43,43 +43,47 @@ measurement had read 2,505 on the workload alone.
 `main` holds the mended table builder (`03da781`, `504c860`). Run 25
 ([runs/25_build_rate.rst](runs/25_build_rate.rst)), `make signoff JOBS=13` from a clean
 checkout of `504c860` moved during the flow to later commits that change no flow input, laid
-it out with `main`'s tree stage (feed buffers since `0a2b96d`). Sign-off fails
-(`SIGNOFF FAIL`, 26 checks pass): one data net in the table builder is over the 320 ps slew
-limit, and the power goals miss (71.24 mW against 71.2, the macros 60.000 mW against 59.97).
-The own clock check fails on skew (82.1 ps) and the SRAM offset (55.2 ps). These stand in
-[signoff/pending](signoff/pending), so run 25 is no release and nothing newer than release 1.1
-is signed off. Release 1.1 builds from `bf56dfe`; runs 22, 24 and 25 are newer trees of
-`main` (run 24 passes sign-off but its SRAM offset and skew are worse than release 1.1's).
+it out with `main`'s tree stage (feed buffers since `0a2b96d`), and failed sign-off on one data
+net in the table builder over the 320 ps slew limit. Run 26
+([runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)) took run 25's build folder from the routed
+database through the engineering change of `c892f72`, which splits every data net of more
+than 100 loads, then the GDS, sign-off and the own checks. In run 26 every sign-off check
+passes except `goals`, which stays open: the power goals miss (71.25 mW against 71.2, the
+macros 60.000 mW against 59.97; see Open below). The own clock check fails on skew (82.1 ps)
+and the SRAM offset (55.1 ps). These stand in [signoff/pending](signoff/pending), so run 26
+is no release and nothing newer than release 1.1 is signed off. Release 1.1 builds from
+`bf56dfe`; runs 22, 24, 25 and 26 are newer trees of `main` (run 24 passes sign-off but its
+SRAM offset and skew are worse than release 1.1's).
 Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
 `make signoff` from a clean checkout of `dc5912a`; that commit still builds it. Run 19 (`65db7fb`,
 [runs/19_release.rst](runs/19_release.rst)) was the first release 1.1 and missed the port
 registers, which run 21 meets. Every figure in the table comes from the named run unless the
 row names another source. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | specification | release 1.1 (run 21) | run 25 (`main`, not signed off) |
+| target | specification | release 1.1 (run 21) | run 26 (`main`, not signed off) |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, setup slack 0 or more | +2.6 ps, worst of every mode and corner (sign-off) | +6.6 ps (sign-off) |
+| clock | 1.0 GHz, setup slack 0 or more | +2.6 ps, worst of every mode and corner (sign-off) | +5.3 ps (sign-off) |
 | hold | 0 ps or more at every corner | +9.8 ps, worst of every mode and corner (sign-off) | +10.5 ps (sign-off) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT | **one data net over 320 ps: 16, 45 and 69 pins at SS, TT and FF, worst 363.5 ps** (sign-off's `electrical`); worst clock pin 52.0 ps |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT | no pin over, worst data pin 318.6 ps at SS (sign-off's `electrical`; run 25: one net over, 363.5 ps at FF); worst clock pin 52.0 ps |
 | `section_cycles` (full coded sections back to back) | at most 2,600 | **2,627.1** on the deep-tree kind, workload 2,580.0 (this bench on release 1.1's RTL; sign-off read 2,505, the old figure) | 2,586.8, the slow-limit kind (sign-off's bench figure; workload 2,576.2) |
 | full sections that overflow a stream, back to back | at most 2,600 | 2,595.0 (this bench on release 1.1's RTL) | 2,582.0 (the bench's overflowing kind) |
-| cells | about 50,000 (limit 100,000) | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) | 74,644 at synthesis, 82,026 routed |
+| cells | about 50,000 (limit 100,000) | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) | 74,644 at synthesis (run 25), 82,029 routed |
 | outline | aspect at most 1.3, 53% utilization | the same core, 54.2% routed | the same core, 54.2% routed |
 | insertion delay | at most 350 ps | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) | 341.8 ps at SS, 249.2 ps at FF (own check, extracted) |
 | skew, SRAM clock pins included | at most 80 ps | 66.9 ps at SS, 53.0 ps at FF | **82.1 ps** at SS, 69.9 ps at FF |
-| SRAM clock pins against the registers that drive them | within 20 ps | **59.0 ps** at SS, **41.2 ps** at FF | **55.2 ps** at SS, **45.8 ps** at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **59.0 ps** at SS, **41.2 ps** at FF | **55.1 ps** at SS, **45.7 ps** at FF |
 | port registers against their mean arrival | within 30 ps | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) | sign-off's port skew 36.8 ps; the own figure was not read |
 | SLVT share | at most 35% of cells | 2.7% (LVT 35.5%, RVT 61.8%) | 3.8% |
 | scan | 16 chains within one flop | 14 chains of 820 and two of 821, shifted through on the final netlist | 16 chains shifted through on the final netlist (own check) |
 | hold delay cells | about 6,000 | 7,526, of them 200 at SRAM inputs | 7,573, of them 163 at SRAM inputs |
-| IR drop | at most 2.4% at simulated power | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) | 1.48% at 71.2 mW (sign-off, estimate) |
-| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 70.3 mW, standard cells 10.4 mW (estimate) | **71.24 mW**, standard cells 11.24 mW (estimate) |
+| IR drop | at most 2.4% at simulated power | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) | 1.48% at 71.25 mW (sign-off, estimate) |
+| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 70.3 mW, standard cells 10.4 mW (estimate) | **71.25 mW**, standard cells 11.25 mW (estimate) |
 | routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass |
 | gate-level simulation, equivalence | passing | pass; every bench run on the final netlist from four starts, the BIST runs among them | pass (sign-off's `gatesim` and `equiv`) |
 | netlist against RTL (`rtl`) | proved | proved (sign-off's `rtl` on the final netlist) | proved (sign-off's `rtl`) |
 | clock gating | register banks and SRAM clocks gated, one ICG level | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) | 12,500 of 13,249 registers and 17 of 17 SRAM pins (floorplan check in CI), one ICG level |
 | bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) | 12 runs pass; lines 99.1%, branches 98.3%, mutants 27 of 30 and 18 of 20 |
-| power virus | draws the most standard-cell power of the bench runs | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) | 10.79 mW against at most 9.48 mW for the other 11 runs (own check, run 25's parasitics, estimate) |
+| power virus | draws the most standard-cell power of the bench runs | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) | 10.80 mW against at most 9.48 mW for the other 11 runs (own check, run 26's parasitics, estimate) |
 
 Misses are in bold.
 
@@ -150,16 +154,21 @@ so release 1.1 is not fully signed off against the plan. Closed in this release:
 
 Open:
 
-- Run 25, the mended builder on `main`, fails sign-off on one data net and the power goals
-  (see above and [runs/25_build_rate.rst](runs/25_build_rate.rst)). The net is the BUFx24
-  `place12128` with 149 loads in the table builder, whose farthest loads reach 363.5 ps at FF
-  from wire resistance; the engineering change's repair did not split it, and no change on
-  the routed database was made for it. The clock network draws 4.77 mW against 4.06 mW in
-  release 1.1, with the tree stage's 15 feed buffers and 5 clock nets split by the change.
-  The macros draw 60.000 mW because the same accesses come 0.15% faster.
+- Run 26, the mended builder on `main`, misses the power goals (see above and
+  [runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)). The standard cells draw 11.25 mW against
+  10.39 mW in release 1.1, most of it in the clock network (4.77 against 4.06 mW): the
+  load-sized tree, the tree stage's 15 feed buffers (0.17 mW), the 5 clock nets split by the
+  engineering change (0.09 mW) and the tree's dummy loads (0.14 mW). The macros draw 60.000
+  mW because the same accesses come 0.15% faster; the macro goal holds release 1.0's power at
+  release 1.0's rate, so no layout meets it at the mended rate without fewer SRAM accesses per
+  section.
+- Run 25's data net over the slew limit (the BUFx24 `place12128` with 149 loads, 363.5 ps
+  at FF) was left by the engineering change's `repair_design`, which only sizes the driver;
+  the change now splits such nets, and run 26's worst data pin reads 318.6 ps at SS, on a
+  clock gate's enable.
 - The feed buffers, judged on placement parasitics at 29.8 ps of SRAM offset, read 55.2 ps
-  at SS extracted in run 25, with three SRAM pins 34 ps before their drivers, and the skew
-  rose to 82.1 ps at SS.
+  at SS extracted in run 25 (55.1 ps in run 26), with three SRAM pins 34 ps before their
+  drivers, and the skew rose to 82.1 ps at SS.
 - The sustained rate rests on the bench's five kinds of full section and on a search for
   slow length limits. No worst case of the build is proved; the slowest kind found comes
   every 2,586.8 cycles.
