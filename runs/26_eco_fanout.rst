@@ -52,6 +52,10 @@ which is now removed. The worst data slew is 318.6 ps at SS, on the enable pin o
 gate ``_130861__cluster_4``, 1.4 ps inside the limit. ``goals`` stays open on the two power
 rows of ``signoff/pending``.
 
+With the row removed (``cac93dd``), ``signoff run signoff/fecamp_hle.toml --out
+build/signoff/pending_rerun -j 8`` in the same checkout gave ``SIGNOFF OPEN fecamp_hle (not
+signed off): 28 passed; open: goals``.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -114,7 +118,8 @@ insertion 341.8 ps at SS and 249.2 ps at FF, trunk 132.2 ps. The others pass: sc
 four-state reset, layout (utilization 54.2%, SLVT 3.8%, LVT 34.2%, RVT 62.0%), hold cells
 (7,573, of them 163 at SRAM inputs), views, BIST paths, power sources, drop maps and the power
 runs (the power virus draws 10.797 mW against at most 9.479 mW for the other 11 runs, the
-workload case alone, estimate).
+workload case alone, estimate). ``make bad-inputs``, run after the own checks had ended,
+caught all 20 bad inputs.
 
 Run 26 is not a release. The release stays 1.1 (run 21, ``bf56dfe``).
 

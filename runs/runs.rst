@@ -246,8 +246,8 @@ sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_).
    * - `26 <26_eco_fanout.rst>`_
      - ``504c860`` as in run 25 up to the routed database (run 25's build folder); the
        engineering change and later from a clean checkout of ``c892f72``
-     - GDS and the full sign-off run: every check passes but ``goals`` (power 71.25 mW,
-       macros 60.00 mW, both in ``signoff/pending``)
+     - GDS and the full sign-off run: SIGNOFF OPEN, every check passes but ``goals`` (power
+       71.25 mW, macros 60.00 mW, both in ``signoff/pending``)
      - +5.3
      - 0
      - +10.5

@@ -47,8 +47,8 @@ it out with `main`'s tree stage (feed buffers since `0a2b96d`), and failed sign-
 net in the table builder over the 320 ps slew limit. Run 26
 ([runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)) took run 25's build folder from the routed
 database through the engineering change of `c892f72`, which splits every data net of more
-than 100 loads, then the GDS, sign-off and the own checks. In run 26 every sign-off check
-passes except `goals`, which stays open: the power goals miss (71.25 mW against 71.2, the
+than 100 loads, then the GDS, sign-off and the own checks. Run 26 gives `SIGNOFF OPEN`:
+every sign-off check passes except `goals`, which stays open: the power goals miss (71.25 mW against 71.2, the
 macros 60.000 mW against 59.97; see Open below). The own clock check fails on skew (82.1 ps)
 and the SRAM offset (55.1 ps). These stand in [signoff/pending](signoff/pending), so run 26
 is no release and nothing newer than release 1.1 is signed off. Release 1.1 builds from
