@@ -25,7 +25,9 @@ release: a clean checkout of ``504c860``, the mended table builder with the tree
 buffers, through sign-off, which fails on one data net's slew and the power goals
 (`run 25 <25_build_rate.rst>`_). Run 26 is no release: run 25's build folder up to the routed
 database, with the engineering change of ``c892f72``, which splits that net, then the GDS,
-sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_).
+sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_). Its trials of the tree stage
+on run 25's placement (`run 26 trials <26_tree_trials.rst>`_) stop at global routing and have
+no row.
 
 .. list-table::
    :header-rows: 1

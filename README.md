@@ -158,7 +158,9 @@ Open:
   [runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)). The standard cells draw 11.25 mW against
   10.39 mW in release 1.1, most of it in the clock network (4.77 against 4.06 mW): the
   load-sized tree, the tree stage's 15 feed buffers (0.17 mW), the 5 clock nets split by the
-  engineering change (0.09 mW) and the tree's dummy loads (0.14 mW). The macros draw 60.000
+  engineering change (0.09 mW) and the tree's dummy loads (0.14 mW). On run 25's placement the
+  tree stage without feed buffers draws 0.145 mW less
+  ([runs/26_tree_trials.rst](runs/26_tree_trials.rst), estimate after the tree stage). The macros draw 60.000
   mW because the same accesses come 0.15% faster; the macro goal holds release 1.0's power at
   release 1.0's rate, so no layout meets it at the mended rate without fewer SRAM accesses per
   section.
