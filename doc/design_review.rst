@@ -568,13 +568,19 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        through sign-off) 10 of 17 gates moved and the mean offset fell from 44.7 to 35.6 ps
        on placement parasitics, but the literal buffers found no net early enough within
        80 um, so the worst stayed at 53.5 ps. Through a feed buffer at the chosen net (trial
-       B, the tree stage on ``main`` since ``0a2b96d``) every gate moved and the worst came to
+       B, the tree stage of ``0a2b96d``) every gate moved and the worst came to
        29.8 ps at SS and 26.1 ps at FF, with fewer hold cells and 7.7 ps less skew. The
        drivers of one macro alone spread over 24 to 44 ps, so a centred pin still lies up
        to 22 ps from one of them, and the plan's 20 ps needs the drivers themselves closer
-       in arrival.
+       in arrival. Extracted, the fourth attempt did not hold: run 24 (direct moves) read
+       65.0 ps at SS and 71.1 ps of skew, against 59.0 and 66.9 ps without the step
+       (release 1.1); runs 25 and 26 (feed buffers) read 55.2 ps at SS and 82.1 ps of skew,
+       over the 80 ps limit, and the feed buffers drew 0.145 mW after the tree stage on run
+       25's placement (estimate). The step is no longer in the tree stage: each macro gate
+       stays where the tree builder put it.
      - ``checks/clock_tree.tcl`` (SRAM offset), run 17 and ``runs/17_release.rst``, run 24
-       and ``runs/24_macro_gates.rst``
+       and ``runs/24_macro_gates.rst``, runs 25 and 26 (``runs/25_build_rate.rst``,
+       ``runs/26_eco_fanout.rst``, ``runs/26_tree_trials.rst``)
    * - T-5
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).

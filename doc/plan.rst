@@ -842,16 +842,12 @@ as 50 flops) never loads a leaf of its own.
 The plan holds each SRAM clock pin within 20 ps of the registers that drive its macro's
 inputs. A gate that the builder left at a leaf of the gates' tree brings its pin 21 to 59 ps
 after all of them, since the gate and its 25 fF pin add about 50 ps after a leaf that comes
-as late as the register leaves. After the tree is balanced, each macro gate therefore moves
-to the clock net that brings its SRAM clock pins nearest the middle of its drivers'
-arrivals, either directly or through a BUFx12f feed buffer placed at that net's pin nearest
-the gate: the tree's nets within 80 um, trunk wires left out, are ranked by their arrival
-plus the gate's own delay (and 25 ps for a feed buffer), and the best six are tried in turn
-with placement parasitics. A move must narrow the worst offset by more than 1 ps, keep the
-worst sink slew of the nets it loads within the register clock pins' ninth decile or a fifth
-over the net's own, and make the net's other sinks at most 2 ps later. Run 24 built the
-block with direct moves only; the feed buffers were judged after the tree on run 23's
-placement (``runs/24_macro_gates.rst``, trial B) and have not yet been through routing.
+as late as the register leaves. Each macro gate stays where the tree builder put it. Moving
+it after the tree is balanced to the clock net that centres its SRAM pins on its drivers'
+arrivals did not hold the 20 ps once extracted: directly, 65.0 ps at SS (run 24); through a
+feed buffer, 55.2 ps at SS with 82.1 ps of skew against 80 (runs 25 and 26), and 0.145 mW
+more standard-cell power after the tree stage on run 25's placement (estimate). A macro's drivers lie 60 to 100 um apart and spread over 24 to 47 ps
+of arrival, so the offset stays open in ``signoff/pending``.
 
 Hold at an SRAM input (55 ps derated, plus 10 ps uncertainty) is met with delay cells in the
 channel along the pin edge. The HB delay cells are removed from the platform's dont-use list
