@@ -1,16 +1,22 @@
 name,figure,value
-fecamp_hle,bench_section_cycles,2505
-fecamp_hle,cell_area_um2,11669.7
+fecamp_hle,bench_section_cycles,2586.8
+fecamp_hle,bench_section_cycles_deep_tree,2582.6
+fecamp_hle,bench_section_cycles_near_raw,2576.1
+fecamp_hle,bench_section_cycles_overflow,2582
+fecamp_hle,bench_section_cycles_slow_limit,2586.8
+fecamp_hle,bench_section_cycles_workload,2576.2
+fecamp_hle,bench_workload_end_ns,24186
+fecamp_hle,cell_area_um2,11710.3
 fecamp_hle,core_area_um2,49360
 fecamp_hle,die_area_um2,51314.6
 fecamp_hle,excepted_endpoints,12
 fecamp_hle,exceptions,8
-fecamp_hle,hold_slack_ns,0.009804
+fecamp_hle,hold_slack_ns,0.010824
 fecamp_hle,max_delays_ns,11
 fecamp_hle,period_ns,1
-fecamp_hle,power_mw,70.3491
-fecamp_hle,setup_slack_ns,0.002602
-fecamp_hle,standard_cell_power_mw,10.3857
-fecamp_hle,synth_cells,74596
-fecamp_hle,timed_endpoints,100267
-fecamp_hle,wire_length_um,643461
+fecamp_hle,power_mw,71.0559
+fecamp_hle,setup_slack_ns,0.007766
+fecamp_hle,standard_cell_power_mw,11.0569
+fecamp_hle,synth_cells,74631
+fecamp_hle,timed_endpoints,101616
+fecamp_hle,wire_length_um,634915
