@@ -846,8 +846,9 @@ as late as the register leaves. Each macro gate stays where the tree builder put
 it after the tree is balanced to the clock net that centres its SRAM pins on its drivers'
 arrivals did not hold the 20 ps once extracted: directly, 65.0 ps at SS (run 24); through a
 feed buffer, 55.2 ps at SS with 82.1 ps of skew against 80 (runs 25 and 26), and 0.145 mW
-more standard-cell power after the tree stage on run 25's placement (estimate). A macro's drivers lie 60 to 100 um apart and spread over 24 to 47 ps
-of arrival, so the offset stays open in ``signoff/pending``.
+more standard-cell power after the tree stage on run 25's placement (estimate). Without the
+step, run 27 reads 80.0 ps at SS. A macro's drivers lie 60 to 100 um apart and spread over
+24 to 47 ps of arrival, so the offset stays open in ``signoff/pending``.
 
 Hold at an SRAM input (55 ps derated, plus 10 ps uncertainty) is met with delay cells in the
 channel along the pin edge. The HB delay cells are removed from the platform's dont-use list
@@ -1816,40 +1817,42 @@ The figures below were measured on the runs named in runs/.
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
      - 81,714, utilization 54.2% (run 21, release 1.1); 81,764 in run 19; 81,738 and 54.1% in
-       run 17
+       run 17; 82,293 and 54.3% in run 27 (the mended builder)
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
-     - +2.6 ps (run 21; +5.3 ps in run 19, +3.1 ps in run 17)
+     - +2.6 ps (run 21; +5.3 ps in run 19, +3.1 ps in run 17; +7.8 ps in run 27)
    * - worst hold slack, every mode and corner (sign-off)
      - ≥ 0
-     - +9.8 ps (runs 21 and 19; +3.9 ps in run 17)
+     - +9.8 ps (runs 21 and 19; +3.9 ps in run 17; +10.8 ps in run 27)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
      - 330.7 ps in ``func`` and ``bist``, 329.1 ps in ``shift``, trunk 133.5 to 135.1 ps
-       (run 21, extracted); 335.6 ps and 334.0 ps in run 19; 332.4 ps and 330.7 ps in run 17
+       (run 21, extracted); 335.6 ps and 334.0 ps in run 19; 332.4 ps and 330.7 ps in run 17;
+       347.5 ps and 346.0 ps in run 27
    * - skew at SS, SRAM clock pins included
      - ≤ 80 ps
-     - 66.9 ps (run 21; 76.7 ps in run 19, 75.3 ps in run 17)
+     - 66.9 ps (run 21; 76.7 ps in run 19, 75.3 ps in run 17); 85.9 ps in run 27, missed
    * - SRAM clock pin against the registers that drive its macro
      - ≤ 20 ps
      - 59.0 ps at SS, 41.2 ps at FF (run 21); 60.8 ps and 45.1 ps in run 19; 54.7 ps and
-       41.4 ps in run 17; missed after three attempts
+       41.4 ps in run 17; 80.0 ps and 65.1 ps in run 27; missed after four attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
      - 28.7 ps at SS, 24.4 ps at TT, 23.1 ps at FF in ``func`` and ``bist`` (run 21, sign-off's
        port skew); 41.8, 31.7 and 27.2 ps in run 19, missed at SS and TT; 22.6, 25.2 and
-       27.1 ps in run 17
+       27.1 ps in run 17; 24.0, 22.3 and 22.8 ps in run 27
    * - hold delay cells
      - about 6,000
      - 7,526, of them 200 at SRAM inputs (0.10 a pin) (run 21); 7,589 and 193 in run 19;
-       7,422 and 127 in run 17
+       7,422 and 127 in run 17; 7,849 and 328 in run 27
    * - SLVT share of cells
      - ≤ 35%
-     - 2.7% (runs 21 and 19, after the leakage recovery); 6.3% in run 17
+     - 2.7% (runs 21 and 19, after the leakage recovery); 6.3% in run 17; 3.8% in run 27
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
      - 1.36% on VDD, 1.12% on VSS at 70.3 mW (run 21, estimate: typical-only SRAM views);
-       1.36% and 1.13% at 70.4 mW in run 19; 1.37% and 1.36% at 73.2 mW in run 17
+       1.36% and 1.13% at 70.4 mW in run 19; 1.37% and 1.36% at 73.2 mW in run 17; 1.44% and
+       1.32% at 71.1 mW in run 27
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush

@@ -27,7 +27,8 @@ buffers, through sign-off, which fails on one data net's slew and the power goal
 database, with the engineering change of ``c892f72``, which splits that net, then the GDS,
 sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_). Its trials of the tree stage
 on run 25's placement (`run 26 trials <26_tree_trials.rst>`_) stop at global routing and have
-no row.
+no row. Run 27 is no release: a clean checkout of ``70f8261``, the tree stage without
+the macro gate step, through sign-off and the own checks (`run 27 <27_clean_run.rst>`_).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,12 @@ no row.
      - +10.5
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,755 (cells 11,686)
+   * - `27 <27_clean_run.rst>`_
+     - ``70f8261``, clean checkout, the tree stage without the macro gate step
+     - GDS and the full sign-off run: SIGNOFF OPEN, every check passes but ``goals`` (macros
+       59.999 mW, in ``signoff/pending``); power 71.06 mW meets its goal
+     - +7.8
+     - 0
+     - +10.8
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,779 (cells 11,710)

@@ -40,50 +40,51 @@ bench of this checkout also shows that release 1.1's table builder misses the su
 full sections with a deep tree come every 2,627.1 cycles against 2,600, where the old
 measurement had read 2,505 on the workload alone.
 
-`main` holds the mended table builder (`03da781`, `504c860`). Run 25
-([runs/25_build_rate.rst](runs/25_build_rate.rst)), `make signoff JOBS=13` from a clean
-checkout of `504c860` moved during the flow to later commits that change no flow input, laid
-it out with `main`'s tree stage (feed buffers since `0a2b96d`), and failed sign-off on one data
-net in the table builder over the 320 ps slew limit. Run 26
-([runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)) took run 25's build folder from the routed
-database through the engineering change of `c892f72`, which splits every data net of more
-than 100 loads, then the GDS, sign-off and the own checks. Run 26 gives `SIGNOFF OPEN`:
-every sign-off check passes except `goals`, which stays open: the power goals miss (71.25 mW against 71.2, the
-macros 60.000 mW against 59.97; see Open below). The own clock check fails on skew (82.1 ps)
-and the SRAM offset (55.1 ps). These stand in [signoff/pending](signoff/pending), so run 26
-is no release and nothing newer than release 1.1 is signed off. Release 1.1 builds from
-`bf56dfe`; runs 22, 24, 25 and 26 are newer trees of `main` (run 24 passes sign-off but its
-SRAM offset and skew are worse than release 1.1's).
+`main` holds the mended table builder (`03da781`, `504c860`). Run 27
+([runs/27_clean_run.rst](runs/27_clean_run.rst)), `make signoff JOBS=11` from a clean
+checkout of `70f8261` with an empty build folder, is `main`'s layout: the tree stage without
+the macro gate step, and the engineering change that splits every data net of more than 100
+loads (`c892f72`). With the pending file's met row removed, sign-off gives `SIGNOFF OPEN` (28
+checks pass).
+Every sign-off check passes except `goals`, which stays open on the macros' power (59.999 mW
+against 59.97; see Open below). The own clock check fails on skew (85.9 ps) and the SRAM
+offset (80.0 ps). These stand in [signoff/pending](signoff/pending), so run 27 is no release
+and nothing newer than release 1.1 is signed off. Release 1.1 builds from `bf56dfe`; runs 22
+and 24 to 27 are newer trees of `main`. Run 25 ([runs/25_build_rate.rst](runs/25_build_rate.rst))
+laid out the mended builder with the macro gate step's feed buffers and failed sign-off on one
+data net's slew; run 26 ([runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)) took run 25's
+routed database through the change that splits that net and missed both power goals (71.248
+mW against 71.2, the macros 60.000 mW against 59.97).
 Release 1.0 is run 17 ([runs/17_release.rst](runs/17_release.rst)),
 `make signoff` from a clean checkout of `dc5912a`; that commit still builds it. Run 19 (`65db7fb`,
 [runs/19_release.rst](runs/19_release.rst)) was the first release 1.1 and missed the port
 registers, which run 21 meets. Every figure in the table comes from the named run unless the
 row names another source. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | specification | release 1.1 (run 21) | run 26 (`main`, not signed off) |
+| target | specification | release 1.1 (run 21) | run 27 (`main`, not signed off) |
 | --- | --- | --- | --- |
-| clock | 1.0 GHz, setup slack 0 or more | +2.6 ps, worst of every mode and corner (sign-off) | +5.3 ps (sign-off) |
-| hold | 0 ps or more at every corner | +9.8 ps, worst of every mode and corner (sign-off) | +10.5 ps (sign-off) |
-| slew | at most 320 ps on data, 60 ps on clock pins | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT | no pin over, worst data pin 318.6 ps at SS (sign-off's `electrical`; run 25: one net over, 363.5 ps at FF); worst clock pin 52.0 ps |
+| clock | 1.0 GHz, setup slack 0 or more | +2.6 ps, worst of every mode and corner (sign-off) | +7.8 ps (sign-off) |
+| hold | 0 ps or more at every corner | +9.8 ps, worst of every mode and corner (sign-off) | +10.8 ps (sign-off) |
+| slew | at most 320 ps on data, 60 ps on clock pins | no pin over (sign-off's `electrical`); worst clock pin 51.3 ps at TT | no pin over, worst data pin 317.5 ps at SS (sign-off's `electrical`; run 25: one net over, 363.5 ps at FF); worst clock pin 51.3 ps at TT |
 | `section_cycles` (full coded sections back to back) | at most 2,600 | **2,627.1** on the deep-tree kind, workload 2,580.0 (this bench on release 1.1's RTL; sign-off read 2,505, the old figure) | 2,586.8, the slow-limit kind (sign-off's bench figure; workload 2,576.2) |
 | full sections that overflow a stream, back to back | at most 2,600 | 2,595.0 (this bench on release 1.1's RTL) | 2,582.0 (the bench's overflowing kind) |
-| cells | about 50,000 (limit 100,000) | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) | 74,644 at synthesis (run 25), 82,029 routed |
-| outline | aspect at most 1.3, 53% utilization | the same core, 54.2% routed | the same core, 54.2% routed |
-| insertion delay | at most 350 ps | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) | 341.8 ps at SS, 249.2 ps at FF (own check, extracted) |
-| skew, SRAM clock pins included | at most 80 ps | 66.9 ps at SS, 53.0 ps at FF | **82.1 ps** at SS, 69.9 ps at FF |
-| SRAM clock pins against the registers that drive them | within 20 ps | **59.0 ps** at SS, **41.2 ps** at FF | **55.1 ps** at SS, **45.7 ps** at FF |
-| port registers against their mean arrival | within 30 ps | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) | sign-off's port skew 36.8 ps; the own figure was not read |
-| SLVT share | at most 35% of cells | 2.7% (LVT 35.5%, RVT 61.8%) | 3.8% |
-| scan | 16 chains within one flop | 14 chains of 820 and two of 821, shifted through on the final netlist | 16 chains shifted through on the final netlist (own check) |
-| hold delay cells | about 6,000 | 7,526, of them 200 at SRAM inputs | 7,573, of them 163 at SRAM inputs |
-| IR drop | at most 2.4% at simulated power | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) | 1.48% at 71.25 mW (sign-off, estimate) |
-| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 70.3 mW, standard cells 10.4 mW (estimate) | **71.25 mW**, standard cells 11.25 mW (estimate) |
+| cells | about 50,000 (limit 100,000) | 74,596 at synthesis, 81,714 routed (taps, decap and fill left out) | 74,631 at synthesis, 82,293 routed |
+| outline | aspect at most 1.3, 53% utilization | the same core, 54.2% routed | the same core, 54.3% routed |
+| insertion delay | at most 350 ps | 330.7 ps in `func` and `bist`, 329.1 ps in `shift` at SS; 230.1 ps at FF (own check, extracted) | 347.5 ps at SS, 254.6 ps at FF (own check, extracted) |
+| skew, SRAM clock pins included | at most 80 ps | 66.9 ps at SS, 53.0 ps at FF | **85.9 ps** at SS, 75.6 ps at FF |
+| SRAM clock pins against the registers that drive them | within 20 ps | **59.0 ps** at SS, **41.2 ps** at FF | **80.0 ps** at SS, **65.1 ps** at FF |
+| port registers against their mean arrival | within 30 ps | 28.7, 24.4 and 23.1 ps at SS, TT and FF in `func` and `bist`, 254 registers (sign-off's port skew, whose own bar is 50 ps; run 19: **41.8 ps** at SS) | 24.0, 22.3 and 22.8 ps at SS, TT and FF in `func` and `bist`, 255 registers (sign-off's port skew) |
+| SLVT share | at most 35% of cells | 2.7% (LVT 35.5%, RVT 61.8%) | 3.8% (LVT 33.4%, RVT 62.9%) |
+| scan | 16 chains within one flop | 14 chains of 820 and two of 821, shifted through on the final netlist | 16 chains of 827 and 828, shifted through on the final netlist (own check) |
+| hold delay cells | about 6,000 | 7,526, of them 200 at SRAM inputs | 7,849, of them 328 at SRAM inputs |
+| IR drop | at most 2.4% at simulated power | 1.36% on VDD, 1.12% on VSS at 70.3 mW (estimate) | 1.44% on VDD, 1.32% on VSS at 71.06 mW (sign-off and own drop maps, estimate) |
+| power in the workload run at SS | at most 71.2 mW, standard cells at most 11.3 mW (release 1.1 goals) | 70.3 mW, standard cells 10.4 mW (estimate) | 71.06 mW, standard cells 11.06 mW (estimate) |
 | routing, DRC, LVS | clean | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass (the deck's raw output lists markers of rules that stock blocks break as well, which sign-off does not count) | the router's 0 violations; sign-off's `routing`, `drc` and `lvs` pass |
 | gate-level simulation, equivalence | passing | pass; every bench run on the final netlist from four starts, the BIST runs among them | pass (sign-off's `gatesim` and `equiv`) |
 | netlist against RTL (`rtl`) | proved | proved (sign-off's `rtl` on the final netlist) | proved (sign-off's `rtl`) |
 | clock gating | register banks and SRAM clocks gated, one ICG level | 12,379 of 13,126 registers and 17 of 17 SRAM pins (floorplan check on the placed design), one ICG level (own clock check) | 12,500 of 13,249 registers and 17 of 17 SRAM pins (floorplan check in CI), one ICG level |
-| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) | 12 runs pass; lines 99.1%, branches 98.3%, mutants 27 of 30 and 18 of 20 |
-| power virus | draws the most standard-cell power of the bench runs | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) | 10.80 mW against at most 9.48 mW for the other 11 runs (own check, run 26's parasitics, estimate) |
+| bench, coverage, mutants (in CI) | every run passes, 90% lines and branches | 12 runs pass; lines 99.0%, branches 98.2%, mutants 90.0% (sign-off) | 12 runs pass; lines 99.1%, branches 98.3%, mutants 90.0% (sign-off) |
+| power virus | draws the most standard-cell power of the bench runs | 10.05 mW against at most 8.74 mW for the other 11 runs (own check on the final netlist with run 21's parasitics, SS, estimate) | 10.65 mW against at most 9.34 mW for the other 11 runs (own check, run 27's parasitics, estimate) |
 
 Misses are in bold.
 
@@ -154,23 +155,28 @@ so release 1.1 is not fully signed off against the plan. Closed in this release:
 
 Open:
 
-- Run 26, the mended builder on `main`, misses the power goals (see above and
-  [runs/26_eco_fanout.rst](runs/26_eco_fanout.rst)). The standard cells draw 11.25 mW against
-  10.39 mW in release 1.1, most of it in the clock network (4.77 against 4.06 mW): the
-  load-sized tree, the tree stage's 15 feed buffers (0.17 mW), the 5 clock nets split by the
-  engineering change (0.09 mW) and the tree's dummy loads (0.14 mW). On run 25's placement the
-  tree stage without feed buffers draws 0.145 mW less
-  ([runs/26_tree_trials.rst](runs/26_tree_trials.rst), estimate after the tree stage). The macros draw 60.000
-  mW because the same accesses come 0.15% faster; the macro goal holds release 1.0's power at
-  release 1.0's rate, so no layout meets it at the mended rate without fewer SRAM accesses per
-  section.
+- The macros' power goal: run 27 reads 59.999 mW against 59.97 (runs 25 and 26: 60.000 mW).
+  The macros' energy per section is unchanged; their power rises because the mended builder
+  sends the workload's sections every 2,576.2 cycles against 2,580.0. The goal holds release
+  1.0's power at release 1.0's rate, so no layout meets it at the mended rate without fewer
+  SRAM accesses per section. In the workload case 439 of 65,536 literals repeat the literal
+  before them (0.67%), and 406 the literal four before them, in the same histogram lane
+  (0.62%). A design that skipped the code-table read and the histogram update for such a
+  literal would save about that share of the code tables' and histograms' clock energy,
+  about 0.14 mW (estimate from the case's literals and run 26's instance power; not designed
+  or simulated). Run 27 meets `power_mw` (71.056 mW against 71.2)
+  and the standard cells' goal (11.057 mW against 11.3), where run 26 missed `power_mw`.
+- Run 27 takes the macro gate step out of the tree stage, which meets `power_mw` but reads
+  worse on the own clock check than run 26: skew 85.9 against 82.1 ps at SS and the SRAM
+  offset 80.0 against 55.1 ps (release 1.1, also without the step: 66.9 and 59.0 ps). The
+  skew pair is the same in both runs: the ungated registers of `gen_hist[2].u_lane` on
+  `clknet_leaf_3_core_clk_regs` first (261.7 ps) and the `u_builder.list_pair` registers
+  behind the gate copy `_069561__cluster_5` last (347.5 ps). Why those two come first and
+  last was not traced. Insertion reads 347.5 ps at SS, 2.5 ps inside its limit.
 - Run 25's data net over the slew limit (the BUFx24 `place12128` with 149 loads, 363.5 ps
   at FF) was left by the engineering change's `repair_design`, which only sizes the driver;
-  the change now splits such nets, and run 26's worst data pin reads 318.6 ps at SS, on a
-  clock gate's enable.
-- The feed buffers, judged on placement parasitics at 29.8 ps of SRAM offset, read 55.2 ps
-  at SS extracted in run 25 (55.1 ps in run 26), with three SRAM pins 34 ps before their
-  drivers, and the skew rose to 82.1 ps at SS.
+  the change now splits such nets, and run 27's worst data pin reads 317.5 ps at SS, on a
+  clock gate's enable in the formatter.
 - The sustained rate rests on the bench's five kinds of full section and on a search for
   slow length limits. No worst case of the build is proved; the slowest kind found comes
   every 2,586.8 cycles.
@@ -178,8 +184,8 @@ Open:
   limit: setup slack +2.6 ps against +3.1 ps, the SRAM offset 59.0 ps at SS against 54.7 ps
   (both missed; at FF 41.2 against 41.4 ps), and 7,526 hold delay cells against 7,422 (both
   over the plan's 6,000). The power changes were not undone for them.
-- SRAM clock offset: every gated SRAM clock pin lies up to 59.0 ps from the registers that
-  drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
+- SRAM clock offset: every gated SRAM clock pin lies up to 59.0 ps (release 1.1) and 80.0 ps
+  (run 27) from the registers that drive its macro (limit 20 ps; 54.7 ps in release 1.0). Two attempts at the tree stage
   missed it, the closer at 22.6 ps at SS with placement parasitics. A third, which moved
   each macro's drivers onto gate copies, was tried, but its script was lost, so its figures
   are withdrawn. A fourth moves each macro gate, after the tree is balanced, to the clock
@@ -188,8 +194,9 @@ Open:
   checkout of `cfccf63` through sign-off) moved 10 of 17 gates; extracted, the moved code
   tables' pins came to 20 to 24 ps, but the worst pin, `u_lit_buf0`, reads 65.0 ps at SS
   and 48.4 ps at FF, and skew 71.1 ps at SS: worse than release 1.1. With feed buffers
-  (the tree stage on `main` since `0a2b96d`, judged after the tree on placement parasitics
-  only) every gate moved and the worst came to 29.8 ps against 55.7 ps without the step.
+  (`0a2b96d`) every gate moved and the worst came to 29.8 ps on placement parasitics, but
+  55.2 ps at SS once extracted (runs 25 and 26), with 82.1 ps of skew. The step is no longer
+  in the tree stage: run 27 reads 80.0 ps at SS and 65.1 ps at FF without it.
   The drivers of one macro spread over 24 to 44 ps by themselves, so only drivers closer in
   arrival (a placement that groups them, or a register stage beside each macro) can meet
   the 20 ps.
@@ -205,15 +212,18 @@ Open:
   not a release: it has no clean-checkout run, release run or full set of own checks. Run 24,
   with that tree stage and the macro gate step, left the change 2 nets: the same leaf of 13
   gates (52.9 ps) and the branch net that took two macro gates with 65 um stubs (65.0 ps).
+  Run 27 (that tree stage without the macro gate step) left the change 7 nets, the worst
+  `clknet_leaf_12_core_clk` at 77.1 ps at TT.
 - Engineering-change routing: the router stops with DRT-1231 in round 1 of every run, on a
   pin whose access points all lie outside the box of the router worker that takes it in
   (T-1; `gen_encode[3].u_lane.g_piece[6].piece[17]` in run 21). The retry in a new session
   (`flow/eco_route.tcl`) routed to 0 violations in runs 14, 16, 17, 19, 20 and 21. In run
   24 both rounds routed in their first attempt, without the stop; nothing was changed for
-  it.
+  it. Runs 25 and 26 routed without the stop as well; in run 27 round 1 stopped on
+  `net18529` and the retry routed it to 0 violations.
 - The trunk takes 135.1 ps against its 100 ps budget, since both clock pins enter at the
   southwest corner, 193 um from the flops' centre; the insertion limit is met all the same.
-- Hold delay cells: 7,526 against about 6,000 (run 07: 9,593).
+- Hold delay cells: 7,526 in release 1.1 and 7,849 in run 27 against about 6,000 (run 07: 9,593).
 - The design is about 74,600 synthesized cells against the plan's first estimate of 50,000
   (the limit is 100,000); the table builder takes about half (run 08).
 - The input paths that steer the `s_axis_` and `m_axis_` handshakes have two to six logic
@@ -255,7 +265,8 @@ The machine's `signoff` command (version 1.6d) is the project's sign-off: only
 fail stand in [signoff/pending](signoff/pending), a row each with its figure.
 `make signoff` builds from the checkout to GDS, runs every sign-off check in `func`, `shift`
 and `bist` at the slow and fast corners with `--record` (figures in
-[runs/signoff.csv](runs/signoff.csv)), and then the project's own checks.
+[runs/signoff.csv](runs/signoff.csv), now run 27's), and then the project's own checks.
+Release 1.1's recorded figures are the file as of `54d9735`.
 
 The own checks cover only what sign-off does not measure, and `make bad-inputs` shows each
 of them failing on an input made to break it. The block is one flat level, so timing across
