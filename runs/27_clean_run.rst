@@ -120,7 +120,9 @@ figures run 27 reads worse than run 26:
 The others pass: scan flush (16 chains of 827 and 828 flops), four-state reset, layout (utilization 54.3%, SLVT 3.8%, LVT 33.4%, RVT
 62.9%), hold cells (7,849, of them 328 at SRAM inputs; run 26: 7,573 and 163), views, BIST
 paths, power sources, drop maps and the power runs (the power virus, the workload case
-alone, draws 10.654 mW against at most 9.336 mW for the other 11 runs, estimate).
+alone, draws 10.654 mW against at most 9.336 mW for the other 11 runs, estimate). ``make
+bad-inputs JOBS=4``, run in the same checkout after the own checks and the sign-off re-runs
+had ended, caught all 20 bad inputs.
 
 Run 27 is not a release. The release stays 1.1 (run 21, ``bf56dfe``).
 
@@ -130,6 +132,4 @@ Not checked
 * Why the branch behind ``_069561__cluster_5`` comes last, and why the leaf of
   ``gen_hist[2].u_lane``'s ungated registers comes first, was not traced; a delay on that
   leaf or a faster path to that gate copy was not tried.
-* ``make bad-inputs`` was not run on this checkout. The own checks did not change since run
-  26, where it caught all 20 bad inputs.
 * The release run (``signoff run --release``) was not made, since sign-off does not pass.
