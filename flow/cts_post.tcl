@@ -231,6 +231,140 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 utl::report "Clock: $resized tree buffers from BUFx16f to BUFx12f, $kept kept at BUFx16f for their gates, $raised to BUFx24"
 
+# Branch nets above the leaves
+# The builder's second level drives 6 to 17 leaf buffers or gates spread over
+# 60 to 120 um. In run 27 the gates' leaf buffer clkbuf_leaf_49_core_clk lay
+# 47 um from its driver clkbuf_2_0_0_core_clk, about 2 kOhm down a net routed
+# on M5 and M6 with 93 vias. Extracted, it read 139 ps of slew at SS and 44.7 ps
+# of wire delay, against 101 ps and 31.0 ps on placement parasitics, and the
+# gates behind that net came last (the latest register 347.5 ps, skew 85.9 ps).
+# The other second-level subtrees came 26 to 33 ps earlier than estimated,
+# that one 8 ps. So a net above the leaves whose worst load reads more than
+# split_slew at SS here is cut in two along the longer side of its loads' box,
+# and each half gets its own copy of the driver at its centre, fed from the
+# same net: the far loads come nearer their driver with no added level. This
+# is repeated up to split_rounds times. The tree builder's dummy loads stay
+# with the first half.
+set split_slew 80.0
+set split_rounds 2
+proc tree_loads {net} {
+  # Loads of a net above the leaves, or "" for a net that drives sinks.
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      return ""
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+proc worst_load_slew {loads} {
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set split_count 0
+for {set round 0} {$round < $split_rounds} {incr round} {
+  sta::worst_slack_cmd max
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads [tree_loads $output]
+    set real {}
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        lappend real $iterm
+      } elseif {[$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
+        lappend real $iterm
+      }
+    }
+    if {[llength $real] < 2} continue
+    # Only nets whose loads are tree buffers: gate leaves are left to the
+    # clock slew repair.
+    if {[llength [lsearch -all -glob [lmap iterm $real {[[$iterm getInst] getMaster] getName}] ICG*]]} continue
+    set slew [worst_load_slew $real]
+    if {$slew > $split_slew} {
+      lappend over [list $inst $real $slew]
+    }
+  }
+  if {[llength $over] == 0} break
+  foreach item $over {
+    lassign $item inst real slew
+    set output [[$inst findITerm Y] getNet]
+    set members [lmap iterm $real {list $iterm {*}[center [$iterm getInst]]}]
+    set xs [lmap item $members {lindex $item 1}]
+    set ys [lmap item $members {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $members]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set name [$inst getName]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split_$split_count]
+    set net [odb::dbNet_create $block [$output getName]_split_$split_count]
+    $net setSigType [$output getSigType]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach {group driver} [list $first $inst $second $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item iterm x y
+        if {$driver eq $copy} {
+          $iterm disconnect
+          $iterm connect $net
+          set below [[[$iterm getInst] findITerm Y] getNet]
+          if {[dict exists $::leaf_parent [$below getName]]} {
+            dict set ::leaf_parent [$below getName] $net
+          }
+        }
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $driver setPlacementStatus PLACED
+    }
+    utl::report [format "Clock: %s split, %.1f ps of slew at SS on %d loads, %d moved to %s" \
+      $name $slew [llength $real] [llength $second] [$copy getName]]
+    incr split_count
+  }
+  # The driver of a split net now feeds more tree buffers: from three it is
+  # a BUFx16f at least, and from five a BUFx24.
+  foreach item $over {
+    set input [[[lindex $item 0] findITerm A] getNet]
+    set parent [$input getFirstOutput]
+    if {$parent eq "NULL"} continue
+    set parent [$parent getInst]
+    lassign [split [[$parent getMaster] getName] _] size - - vt
+    if {![string match BUF* $size]} continue
+    set buffers 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        incr buffers
+      }
+    }
+    set want [expr {$buffers > 4 ? "BUFx24" : $buffers > 2 ? "BUFx16f" : $size}]
+    if {[lsearch {BUFx12f BUFx16f BUFx24} $want] > [lsearch {BUFx12f BUFx16f BUFx24} $size]} {
+      $parent swapMaster [[ord::get_db] findMaster ${want}_ASAP7_75t_$vt]
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::report "Clock: $split_count nets above the leaves split"
+
 # Branch balance
 # The builder balances the gates' tree against the registers' tree only
 # coarsely. A branch is a leaf buffer or a gate with the sinks it drives, at
@@ -290,44 +424,56 @@ proc clock_sink_arrivals {} {
 lassign [clock_sink_arrivals] median earliest latest branches
 utl::report [format "Clock: sinks from %.1f to %.1f ps before balance, median %.1f" $earliest $latest $median]
 
-set late {}
-set early {}
-dict for {name arrival} $branches {
-  set inst [$block findInst $name]
-  if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
-  if {$arrival > $median + $balance_window} {
-    lappend late $inst
-  } elseif {$arrival < $median - $balance_window} {
-    lappend early $inst
-  }
-}
-set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
-set buffer_sizes {BUFx12f BUFx16f BUFx24}
+# The balance is repeated up to balance_passes times on the new arrivals. In
+# run 27 one pass put delay buffers in front of 8 of the 9 leaves on
+# clknet_2_1_0_core_clk_regs; their small inputs lightened that net, and the
+# ninth leaf, clkbuf_leaf_3_core_clk_regs, left alone inside the window, then
+# held the earliest sinks (288.0 ps on placement parasitics, 261.7 ps
+# extracted). A branch that stays early gets another buffer in front.
+set balance_passes 3
 set raised 0
-foreach inst $late {
-  lassign [split [[$inst getMaster] getName] _] size - - vt
-  set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
-  set index [lsearch $sizes $size]
-  if {$index >= 0 && $index < [llength $sizes] - 1} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
-    incr raised
-  }
-}
 set index 0
-foreach inst $early {
-  set input [branch_input $inst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_delay_buffer_$index]
-  set net [odb::dbNet_create $block clock_delay_$index]
-  [$buffer findITerm A] connect [$input getNet]
-  [$buffer findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  incr index
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  set late {}
+  set early {}
+  dict for {name arrival} $branches {
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+    if {$arrival > $median + $balance_window} {
+      lappend late $inst
+    } elseif {$arrival < $median - $balance_window} {
+      lappend early $inst
+    }
+  }
+  if {[llength $late] == 0 && [llength $early] == 0} break
+  set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+  set buffer_sizes {BUFx12f BUFx16f BUFx24}
+  foreach inst $late {
+    lassign [split [[$inst getMaster] getName] _] size - - vt
+    set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
+    set position [lsearch $sizes $size]
+    if {$position >= 0 && $position < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]_ASAP7_75t_$vt]
+      incr raised
+    }
+  }
+  foreach inst $early {
+    set input [branch_input $inst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_delay_buffer_$index]
+    set net [odb::dbNet_create $block clock_delay_$index]
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+  lassign [clock_sink_arrivals] median earliest latest branches
+  utl::report [format "Clock: balance pass %d, %d late, %d early; sinks from %.1f to %.1f ps, median %.1f" \
+    [expr {$pass + 1}] [llength $late] [llength $early] $earliest $latest $median]
 }
-estimate_parasitics -placement
-lassign [clock_sink_arrivals] median earliest latest branches
 utl::report [format "Clock: %d branches sized up, %d delayed; sinks from %.1f to %.1f ps, median %.1f, latest %s" $raised $index $earliest $latest $median [lindex $::sink_latest 0]]
 
 # Port registers, one branch for each interface
