@@ -91,7 +91,10 @@ eco: route
 # more than 100 loads) and the routing. Round 2 repairs
 # what round 1's extracted wires show. A last session swaps thresholds on the
 # extracted wires of round 2, and one more raises the thresholds of cells off
-# the critical paths on the same wires to recover leakage. Routing runs in a
+# the critical paths on the same wires to recover leakage. Round 3 then splits
+# each data net of more than 50 loads that still breaks the slew limit at any
+# corner, repairs and routes, on the recovered database and round 2's
+# extracted wires (the swaps change no wire). Routing runs in a
 # new session for each attempt: an attempt that the router stops with DRT-1231
 # leaves a retry marker and the database with those nets unrouted.
 # The leakage recovery and the final files read RVT as well, which only the
@@ -100,7 +103,7 @@ ECO_VT = ASAP7_USE_VT="LVT SLVT RVT"
 ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	for attempt in 1 2 3; do \
-	  if ECO_ROUND=$(1) $(call ECO_RUN,eco_route,5_4_eco$(1)_route_$$attempt); then break; fi; \
+	  if ECO_ROUND=$(1) $(call ECO_RUN,eco_route,5_4_eco$(1)_route_$$attempt) $(2); then break; fi; \
 	  test -e $(ECO_RESULTS)/5_4_eco$(1)_retry || exit 1; \
 	  rm $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	  test $$attempt -lt 3 || { echo "engineering change: routing still stopped after three attempts"; exit 1; }; \
@@ -119,6 +122,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl fl
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_extract,5_4_eco2_extract)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_vt,5_4_eco_vt)
 	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco_power,5_4_eco_power) $(ECO_VT)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_4_eco_power.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_4_eco_power.sdc
+	ECO_ROUND=3 ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_power.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco,5_4_eco3) $(ECO_VT)
+	@$(call ECO_ROUTE,3,$(ECO_VT))
+	cp $(ECO_RESULTS)/5_4_eco3_route.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_4_eco3_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name

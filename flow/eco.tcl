@@ -215,6 +215,32 @@ proc split_fanout_net {block net} {
   dict set ::eco_estimated [$net getName] 1
   return $counts
 }
+# Round 3 follows the leakage recovery and takes the data nets of more than
+# fanout_group loads that still break the slew limit at any corner on the
+# extracted wires. In run 28 the BUFx24 place9136 drove 85 loads over 37 x 29
+# um (net9135), which read up to 332 ps at FF at sign-off against 320 and
+# passed at SS and TT; the sessions before it repair slew on the same wires
+# but cannot mend a wire.
+set slew_nets [dict create]
+if {$::eco_round == 3} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set over 0
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 77 "slew violation on a pin not found: $line"
+    }
+    incr over
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      dict set slew_nets [string map {\\ {}} [get_full_name $net]] 1
+    }
+  }
+  utl::report "ECO: $over pins over the slew limit, on [dict size $slew_nets] nets"
+}
 set fanout_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -224,7 +250,7 @@ foreach net [$block getNets] {
       incr loads
     }
   }
-  if {$loads > $::fanout_limit} {
+  if {$::eco_round == 3 ? ($loads > $::fanout_group && [dict exists $slew_nets [string map {\\ {}} [$net getName]]]) : $loads > $::fanout_limit} {
     lappend fanout_nets $net
   }
 }

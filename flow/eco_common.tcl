@@ -2,10 +2,11 @@
 
 # Files of each round
 # Round 1 splits clock nets and repairs on estimates; round 2 repairs what the
-# extracted wires of round 1 show.
+# extracted wires of round 1 show. Round 3 runs after the leakage recovery and
+# splits the data nets that still break the slew limit at any corner.
 set ::eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
-if {$::eco_round ni {1 2}} {
-  utl::error FLW 70 "ECO_ROUND must be 1 or 2, not $::eco_round"
+if {$::eco_round ni {1 2 3}} {
+  utl::error FLW 70 "ECO_ROUND must be 1, 2 or 3, not $::eco_round"
 }
 proc eco_file {name} {
   return $::env(RESULTS_DIR)/5_4_eco$::eco_round$name
