@@ -172,6 +172,8 @@ set ::fanout_limit 100
 set ::fanout_group 50
 set ::fanout_cell BUFx16f_ASAP7_75t_L
 set ::fanout_buffers 0
+# Round 3's buffers take names of their own, apart from round 1's.
+set ::fanout_prefix [expr {$::eco_round == 3 ? "eco3_fanout" : "eco_fanout"}]
 proc split_fanout_net {block net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -194,8 +196,8 @@ proc split_fanout_net {block net} {
   set counts {}
   for {set first 0} {$first < [llength $sorted]} {incr first $size} {
     set group [lrange $sorted $first [expr {$first + $size - 1}]]
-    set name eco_fanout_buffer_$::fanout_buffers
-    set net_name eco_fanout_$::fanout_buffers
+    set name ${::fanout_prefix}_buffer_$::fanout_buffers
+    set net_name ${::fanout_prefix}_$::fanout_buffers
     if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
       utl::error FLW 76 "fanout buffer $name or its net is in the database already"
     }
