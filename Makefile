@@ -94,7 +94,9 @@ eco: route
 # the critical paths on the same wires to recover leakage. Round 3 then splits
 # each data net of more than 50 loads that still breaks the slew limit at any
 # corner, repairs and routes, on the recovered database and round 2's
-# extracted wires (the swaps change no wire). Routing runs in a
+# extracted wires (the swaps change no wire). A last session gives the driver
+# of any net still over the slew limit on round 3's extracted wires its twin
+# of a lower threshold, which leaves every wire as routed. Routing runs in a
 # new session for each attempt: an attempt that the router stops with DRT-1231
 # leaves a retry marker and the database with those nets unrouted.
 # The leakage recovery and the final files read RVT as well, which only the
@@ -110,7 +112,7 @@ ECO_ROUTE = rm -f $(ECO_RESULTS)/5_4_eco$(1)_retry; \
 	done
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/name_check.tcl \
-		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/eco_common.tcl flow/eco_spef_filter.py \
+		flow/eco_route.tcl flow/eco_vt.tcl flow/eco_power.tcl flow/eco_slew_vt.tcl flow/eco_common.tcl flow/eco_spef_filter.py \
 		checks/timing_session.tcl
 	ECO_SOURCE=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_routed.spef $(call ECO_RUN,eco_extract,5_4_eco_extract)
 	ECO_SOURCE=$(CURDIR)/$< $(call ECO_RUN,eco_clock_slew,5_4_eco_clock_slew)
@@ -126,8 +128,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl fl
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_4_eco_power.sdc
 	ECO_ROUND=3 ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco_power.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco2.spef $(call ECO_RUN,eco,5_4_eco3) $(ECO_VT)
 	@$(call ECO_ROUTE,3,$(ECO_VT))
-	cp $(ECO_RESULTS)/5_4_eco3_route.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/5_4_eco3_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco3_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco3.spef $(call ECO_RUN,eco_extract,5_4_eco3_extract) $(ECO_VT)
+	ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/5_4_eco3_route.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_4_eco3.spef $(call ECO_RUN,eco_slew_vt,5_4_eco_slew_vt) $(ECO_VT)
 
 # Routed database, GDS and the flow's final report, after the change
 # The final files get no rule of their own: the views and checks below name
