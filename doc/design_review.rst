@@ -819,3 +819,48 @@ row names another run.
        round now reads up to ten paths to each endpoint (``flow/eco_power.tcl``).
      - run 22, the recovery alone again on the same database: 8 rounds from SLVT to LVT and
        27 from LVT to RVT, leakage at SS 0.856 mW from 1.294 mW, no slew violation
+
+Review of the mended builder's layout
+=====================================
+
+Runs 25 to 27 laid out the mended table builder. Run 27, a clean checkout, passed every
+sign-off check but the macros' power goal, and its own clock check found L-1. The figures are
+from run 27 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 9 22 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - L-1
+     - Skew 85.9 ps at SS against 80: the ungated registers on
+       ``clknet_leaf_3_core_clk_regs`` at 261.7 ps, the registers behind the gate copy
+       ``_069561__cluster_5`` at 347.5 ps (extracted). The tree stage had estimated both
+       within 65 ps.
+     - medium
+     - fixed
+     - The gate copy sits below the far leaf of ``clknet_2_0_0_core_clk``, a second-level
+       net of 10 leaf buffers over 90 x 44 um, whose routed wire (M5 and M6, 93 vias, about
+       2 kohm to the far loads) gave 139 ps of slew and 44.7 ps of wire delay at SS against
+       101 and 31.0 ps estimated. The leaf was left early by the one-pass balance after its
+       eight siblings' delay buffers lightened their net. The tree stage now splits each net
+       above the leaves over 80 ps at SS by a copy of its driver, and repeats the balance up
+       to three passes (``c119d71``, ``runs/28_release.rst``).
+     - ``checks/clock_tree.tcl``: run 28 (release 1.2) reads 65.8 ps at SS and 44.7 ps at FF
+       in every mode, insertion 327.5 ps; on run 28's routed database before the engineering
+       change, 68.0 and 49.2 ps
+   * - L-2
+     - The macros' power goal (release 1.0's 59.97 mW) read 59.999 mW: the mended builder
+       sends the workload's sections every 2,576.2 cycles against 2,580.0 with the same
+       SRAM accesses, so the same energy falls in a window 0.12% shorter.
+     - low
+     - fixed
+     - The goal bounds the macros' power at release 1.0's power window of 24,216 ns, with
+       the specification's fixed SRAM figures (33.8 mW) left out of the scaling
+       (``063d326``).
+     - sign-off's ``goals``: 59.967 mW on run 27's figures; 59.966 mW in run 28 (release 1.2)

@@ -796,11 +796,21 @@ An ICGx4 on 28 to 32 flops was too weak, and 21 such copies were over 52 ps at T
 (``-clk_nets`` names only the root net), and a copy is itself the last level of the tree. The 292 register-bank gates of the gated netlist become
 583.
 
-After the tree is built, ``flow/cts_post.tcl`` evens out the branches. A branch is a leaf
-buffer or a gate with the flops it drives. A branch whose latest flop is more than 25 ps
-after the median of all clock pins gets the next size up in its own threshold voltage
-(BUFx12f, BUFx16f and BUFx24, or ICGx2 to ICGx5), and one that is more than 25 ps early gets
-a BUFx2 in front of it.
+After the tree is built, ``flow/cts_post.tcl`` shortens the nets above the leaves. The
+builder's second level drives 6 to 17 leaf buffers over 60 to 120 um, and the far loads of
+such a net lie up to 2 kohm from its driver once routed. A net above the leaves whose worst
+load reads more than 80 ps of slew at SS on placement parasitics is cut in two along the
+longer side of its loads' box, and each half gets its own copy of the driver at its centre,
+fed from the same net, so no level is added. The driver above a split net becomes a BUFx16f
+from three tree buffers and a BUFx24 from five.
+
+The script then evens out the branches. A branch is a leaf buffer or a gate with the flops
+it drives. A branch whose latest flop is more than 25 ps after the median of all clock pins
+gets the next size up in its own threshold voltage (BUFx12f, BUFx16f and BUFx24, or ICGx2
+to ICGx5), and one that is more than 25 ps early gets a BUFx2 in front of it. A delay
+buffer's small input lightens the net it hangs on, so a branch left alone on that net comes
+earlier: the balance is timed again and repeated, up to three passes, and a branch still
+early gets another BUFx2.
 
 Every clock gate is treated alike, whatever it gates. A gate whose output reaches a macro
 clock pin through buffers is a macro gate: it is not copied, it is sized to ICGx4 and it
@@ -847,7 +857,7 @@ it after the tree is balanced to the clock net that centres its SRAM pins on its
 arrivals did not hold the 20 ps once extracted: directly, 65.0 ps at SS (run 24); through a
 feed buffer, 55.2 ps at SS with 82.1 ps of skew against 80 (runs 25 and 26), and 0.145 mW
 more standard-cell power after the tree stage on run 25's placement (estimate). Without the
-step, run 27 reads 80.0 ps at SS. A macro's drivers lie 60 to 100 um apart and spread over
+step, run 28 reads 63.2 ps at SS. A macro's drivers lie 60 to 100 um apart and spread over
 24 to 47 ps of arrival, so the offset stays open in ``signoff/pending``.
 
 Hold at an SRAM input (55 ps derated, plus 10 ps uncertainty) is met with delay cells in the
@@ -1144,7 +1154,7 @@ Detailed routing stops after 20 passes, so that a route that cannot mend its las
 still reaches a GDS and sign-off, which then reports them.
 
 An engineering change runs on the routed database before the final report and GDS
-(``make eco``, part of ``make finish``), in two rounds. Each round reads the routed database
+(``make eco``, part of ``make finish``), in three rounds. Each round reads the routed database
 and its extracted parasitics, reads the flow's constraints, and repairs slew, capacitance and
 fanout (10% inside the limits, ``SLEW_MARGIN`` 10), then setup (bounded at 150 iterations)
 and hold with a 10 ps margin, at both corners. Changed nets are estimated from their
@@ -1156,8 +1166,18 @@ so a round skips routing when its repair changed nothing. Round 1 also runs the 
 and the trunk rule below, which stay as guards. Round 2 repairs what round 1's routed and
 extracted wires show, so that only the few cells that it adds itself are estimated. Two last
 sessions work on round 2's extracted wires. The first swaps thresholds to mend setup, and
-the second raises thresholds off the critical paths to recover leakage and writes the
-``eco`` variant's database, from which the final report, the GDS and sign-off are taken.
+the second raises thresholds off the critical paths to recover leakage. Round 3 then runs
+on the recovered database with round 2's extracted wires (the swaps change no wire): it
+splits each data net of more than 50 loads that still breaks the slew limit at any corner
+into groups of at most 50, each on a BUFx16f at its centre, repairs and routes. The sessions
+before it repair slew on the same wires but can only size a driver, and in run 28 a BUFx24
+with 85 loads over 37 x 29 um read 332 ps at FF at sign-off against 320 while SS and TT
+passed. A last session (``flow/eco_slew_vt.tcl``) reads round 3's extracted wires and gives
+the driver of any net still over the slew limit its twin of the next lower threshold, which
+keeps every wire as routed; it stops if a violation is left or if a swap takes hold or setup
+below zero. It writes the ``eco`` variant's database, from which the final report, the GDS
+and sign-off are taken. In run 28 it swapped one hold cell that round 3 had placed 58 um from
+its loads (327 ps at SS in RVT, 265 ps in LVT).
 ``make eco ECO_REPAIR=0`` takes the routed database through the stage without repair, for
 figures before any change.
 
@@ -1787,7 +1807,7 @@ test, named in its commit message.
 Implementation status
 =====================
 
-The figures below were measured on the runs named in runs/.
+The figures below were measured on release 1.2 (run 28) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -1797,17 +1817,17 @@ The figures below were measured on the runs named in runs/.
      - Measured
    * - ``section_cycles`` at ``SORT_WIDTH`` = 4
      - ≤ 2,600
-     - 2,586.8, the slow-limit kind (bench, run 25)
+     - 2,586.8, the slow-limit kind (bench, run 28)
    * - overflowing full sections back to back
      - ≤ 2,600
-     - 2,582.0 (bench's overflowing kind, run 25)
+     - 2,582.0 (bench's overflowing kind, run 28)
    * - build B at ``SORT_WIDTH`` = 4
      - ≤ about 1,055
      - 1,009 to 1,039 on the workload, deep-tree and slow-limit sections
        (``runs/25_build_steps.sh``)
    * - synthesized cells
      - about 81,000
-     - 74,596 with clock gating (runs 19 and 21; 75,494 in run 17); 80,518 at the frozen RTL (run 07)
+     - 74,631 with clock gating (run 28); 80,518 at the frozen RTL (run 07)
    * - cell area at the floorplan, scan flops counted
      - about 11,100 um²
      - 11,088.5 um² (run 07)
@@ -1816,43 +1836,35 @@ The figures below were measured on the runs named in runs/.
      - 253.206 × 194.940 um, 1.30, 53.0% at the floorplan (run 07)
    * - routed cells (taps, decap and fill left out)
      - about 87,000 with hold cells
-     - 81,714, utilization 54.2% (run 21, release 1.1); 81,764 in run 19; 81,738 and 54.1% in
-       run 17; 82,293 and 54.3% in run 27 (the mended builder)
+     - 81,771, utilization 54.2% (run 28, release 1.2)
    * - worst setup slack, every mode and corner (sign-off)
      - ≥ 0
-     - +2.6 ps (run 21; +5.3 ps in run 19, +3.1 ps in run 17; +7.8 ps in run 27)
+     - +6.9 ps (run 28)
    * - worst hold slack, every mode and corner (sign-off)
      - ≥ 0
-     - +9.8 ps (runs 21 and 19; +3.9 ps in run 17; +10.8 ps in run 27)
+     - +10.3 ps (run 28)
    * - insertion delay at SS, every mode
      - ≤ 350 ps
-     - 330.7 ps in ``func`` and ``bist``, 329.1 ps in ``shift``, trunk 133.5 to 135.1 ps
-       (run 21, extracted); 335.6 ps and 334.0 ps in run 19; 332.4 ps and 330.7 ps in run 17;
-       347.5 ps and 346.0 ps in run 27
+     - 327.5 ps in ``func`` and ``bist``, 326.0 ps in ``shift``, trunk 130.0 to 131.6 ps (run 28, extracted)
    * - skew at SS, SRAM clock pins included
      - ≤ 80 ps
-     - 66.9 ps (run 21; 76.7 ps in run 19, 75.3 ps in run 17); 85.9 ps in run 27, missed
+     - 65.8 ps; 44.7 ps at FF (run 28)
    * - SRAM clock pin against the registers that drive its macro
      - ≤ 20 ps
-     - 59.0 ps at SS, 41.2 ps at FF (run 21); 60.8 ps and 45.1 ps in run 19; 54.7 ps and
-       41.4 ps in run 17; 80.0 ps and 65.1 ps in run 27; missed after four attempts
+     - 63.2 ps at SS, 41.8 ps at FF (run 28); missed after four attempts
    * - port registers against their mean arrival
      - ≤ 30 ps
-     - 28.7 ps at SS, 24.4 ps at TT, 23.1 ps at FF in ``func`` and ``bist`` (run 21, sign-off's
-       port skew); 41.8, 31.7 and 27.2 ps in run 19, missed at SS and TT; 22.6, 25.2 and
-       27.1 ps in run 17; 24.0, 22.3 and 22.8 ps in run 27
+     - 17.6 ps at SS, 15.9 ps at TT, 15.0 ps at FF in ``func`` and ``bist`` (run 28, sign-off's
+       port skew)
    * - hold delay cells
      - about 6,000
-     - 7,526, of them 200 at SRAM inputs (0.10 a pin) (run 21); 7,589 and 193 in run 19;
-       7,422 and 127 in run 17; 7,849 and 328 in run 27
+     - 7,257, of them 261 at SRAM inputs (0.13 a pin) (run 28)
    * - SLVT share of cells
      - ≤ 35%
-     - 2.7% (runs 21 and 19, after the leakage recovery); 6.3% in run 17; 3.8% in run 27
+     - 3.6% (run 28, after the leakage recovery)
    * - static IR drop per rail
      - ≤ 2.4% at simulated power
-     - 1.36% on VDD, 1.12% on VSS at 70.3 mW (run 21, estimate: typical-only SRAM views);
-       1.36% and 1.13% at 70.4 mW in run 19; 1.37% and 1.36% at 73.2 mW in run 17; 1.44% and
-       1.32% at 71.1 mW in run 27
+     - 1.14% on VDD, 1.08% on VSS at 71.1 mW (run 28, estimate: typical-only SRAM views)
 
 The cell area is about twice the plan's, most of it in the table builder, so the core is
 194.940 um tall rather than 184 um to keep the aspect at 1.3. The literal buffers stay flush

@@ -29,6 +29,11 @@ sign-off and the own checks (`run 26 <26_eco_fanout.rst>`_). Its trials of the t
 on run 25's placement (`run 26 trials <26_tree_trials.rst>`_) stop at global routing and have
 no row. Run 27 is no release: a clean checkout of ``70f8261``, the tree stage without
 the macro gate step, through sign-off and the own checks (`run 27 <27_clean_run.rst>`_).
+Run 28 is release 1.2: a clean checkout of ``c119d71`` through the engineering change's
+leakage recovery, then the change's round 3 and its threshold step for slew (``59b5b85``)
+in the same build folder, the GDS, sign-off, the own checks and the release run
+(`run 28 <28_release.rst>`_). Its trial of the tree stage on run 27's placement stops at
+global routing and has no row.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +270,12 @@ the macro gate step, through sign-off and the own checks (`run 27 <27_clean_run.
      - +10.8
      - router 0 violations; sign-off's routing, DRC and LVS pass
      - 26,779 (cells 11,710)
+   * - `28 <28_release.rst>`_
+     - ``c119d71`` from a clean checkout, empty build folder, through the leakage recovery;
+       round 3 and the threshold step for slew of ``59b5b85`` in the same build folder
+     - GDS, the full sign-off run and the release run: SIGNOFF PASS (28 checks; 29 in the release run)
+     - +6.9
+     - 0
+     - +10.3
+     - router 0 violations; sign-off's routing, DRC and LVS pass
+     - 26,736 (cells 11,667)
