@@ -577,11 +577,12 @@ engineering change against T-2, T-3 and T-5) found T-6 and T-7.
        (release 1.1); runs 25 and 26 (feed buffers) read 55.2 ps at SS and 82.1 ps of skew,
        over the 80 ps limit, and the feed buffers drew 0.145 mW after the tree stage on run
        25's placement (estimate). The step is no longer in the tree stage: each macro gate
-       stays where the tree builder put it, and run 27 reads 80.0 ps at SS and 65.1 ps at FF.
+       stays where the tree builder put it: run 27 reads 80.0 ps at SS and 65.1 ps at FF, and
+       run 28 (release 1.2, with the split nets above the leaves) 63.2 and 41.8 ps.
      - ``checks/clock_tree.tcl`` (SRAM offset), run 17 and ``runs/17_release.rst``, run 24
        and ``runs/24_macro_gates.rst``, runs 25 and 26 (``runs/25_build_rate.rst``,
-       ``runs/26_eco_fanout.rst``, ``runs/26_tree_trials.rst``), run 27
-       (``runs/27_clean_run.rst``)
+       ``runs/26_eco_fanout.rst``, ``runs/26_tree_trials.rst``), runs 27 and 28
+       (``runs/27_clean_run.rst``, ``runs/28_release.rst``)
    * - T-5
      - 113 clock pins at TT carry more than 60 ps of slew, worst 112.0 ps in
        ``u_workspace``'s collar (run 07: 12 pins).

@@ -230,6 +230,9 @@ Own checks
   SRAM inputs, 0.13 a pin; run 27: 7,849 and 328), BIST paths, power sources, drop maps
   (1.135% on VDD, 1.083% on VSS) and the power runs (the power virus, the workload case alone, draws 10.830 mW against at most 9.514 mW for the other 11 runs, estimate).
 
+``make bad-inputs JOBS=8``, run in the same checkout after the own checks and the release
+run, caught all 20 bad inputs.
+
 The release run is release 1.2. Release 1.1 (run 21) builds from ``bf56dfe``.
 
 Not checked
@@ -240,7 +243,6 @@ Not checked
   nothing that runs before round 3 (rounds 1 and 2 select the same nets and name their
   buffers as before), so such a run is expected to repeat it at 11 threads. This is
   reasoning, not a run.
-* ``make bad-inputs`` was not run on run 28's checkout.
 * A further change of the balance was tried on run 27's placement only, at global routing:
   judging an early branch by its earliest register rather than its latest moved
   ``clkbuf_leaf_3_core_clk_regs`` too, and the branch outputs spread over 56.7 ps against

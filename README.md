@@ -144,9 +144,7 @@ Open:
 
 - Release 1.2 did not come from one `make signoff` of a clean checkout: the third round and
   the threshold step for slew were added while run 28 ran, and ran in its build folder (see
-  above). A clean run of `59b5b85` is expected to repeat it but was not made. `make
-  bad-inputs` was not run on run 28's checkout; no own check changed since run 27, where it
-  caught all 20 bad inputs.
+  above). A clean run of `59b5b85` is expected to repeat it but was not made.
 - SRAM clock offset: every gated SRAM clock pin lies up to 63.2 ps at SS and 41.8 ps at FF
   (run 28) from the registers that drive its macro, against 20 ps
   ([signoff/pending](signoff/pending)). Branch sizing at SS reached 22.6 ps on placement
